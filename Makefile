@@ -256,10 +256,12 @@ flow-ci:
 
 SIGNOFF_THREADS ?= 8
 
+# The own checks run whatever sign-off finds; the target fails if either does
 signoff:
 	$(MAKE) gds handoff image
-	signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) checks
+	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) || status=$$?; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)

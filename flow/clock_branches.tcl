@@ -26,6 +26,10 @@ clock_tree_synthesis -clk_nets {clk_sram_west clk_sram_east} {*}$::env(CTS_SRAM_
 # reaches both columns and the die centre. Long clock nets get repeaters.
 repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
+# The builder's top levels can exceed the kit's fanout limit of 8 (run 06:
+# 16 loads on the tck root)
+puts "Clock nets split for fanout: [split_clock_fanout $::env(CTS_MAX_FANOUT) $::env(CTS_FANOUT_CELL)]"
+
 # ------------------------------------------------------------------------------
 # Arrivals
 # ------------------------------------------------------------------------------

@@ -182,3 +182,70 @@ proc delay_port_registers { port_pins low high tag } {
   }
   return $delayed
 }
+
+# Nets of the clock network: from the clock ports through buffers,
+# inverters, delay cells and clock gates
+proc clock_network_nets { ports } {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net == "NULL" || [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# A clock net with more loads than the kit's fanout limit gets as many new
+# buffers as the limit needs, every load behind one, so that all its sinks
+# keep the same number of stages. Loads are grouped in order along x.
+proc split_clock_fanout { limit cell } {
+  set split 0
+  foreach net [clock_network_nets {clk tck}] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        set x [lindex [[$iterm getInst] getLocation] 0]
+        lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $x]
+      }
+    }
+    set count [llength $loads]
+    if { $count <= $limit } {
+      continue
+    }
+    set groups [expr { ($count + $limit - 1) / $limit }]
+    set loads [lsort -integer -index 2 $loads]
+    set net_name [$net getName]
+    for { set group 0 } { $group < $groups } { incr group } {
+      set first [expr { $group * $count / $groups }]
+      set last [expr { ($group + 1) * $count / $groups - 1 }]
+      set pins [lmap load [lrange $loads $first $last] {
+        get_pins [[lindex $load 0] getName]/[lindex $load 1]
+      }]
+      insert_stage $net_name $pins $cell fanout
+    }
+    incr split
+  }
+  return $split
+}

@@ -37,10 +37,11 @@ proc read_constraints { } {
   }
 }
 
-# Signal layers and their global routing adjustments. The placer's
+# Signal and clock layers and the global routing adjustments. The placer's
 # congestion estimate reads them as well.
 proc set_routing { } {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   foreach { layer adjustment } $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -152,9 +153,10 @@ proc report_corners { label } {
 # Routed parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's flow ships one set of extraction rules. Each corner's SPEF is
-# that extraction scaled by the corner's factor (RCX_SCALE_SLOW,
-# RCX_SCALE_FAST), and is read back into its own corner.
+# The kit's flow ships one set of extraction rules, nominal. Each corner's
+# SPEF is that extraction with its capacitance scaled by the corner's factor
+# (RCX_CAP_SCALE_SLOW, RCX_CAP_SCALE_FAST), and is read back into its own
+# corner.
 proc extract_corners { stem } {
   if { ![info exists ::process_corner_defined] } {
     define_process_corner -ext_model_index 0 X
@@ -164,9 +166,9 @@ proc extract_corners { stem } {
   set scaled 1.0
   set paths {}
   foreach corner $::env(CORNERS) {
-    set scale $::env(RCX_SCALE_[string toupper $corner])
+    set scale $::env(RCX_CAP_SCALE_[string toupper $corner])
     set factor [expr { $scale / $scaled }]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     set scaled $scale
     set path $::env(RESULTS_DIR)/${stem}_$corner.spef
     write_spef $path

@@ -135,8 +135,12 @@ export CTS_ROOT_OFFSET    = 8.0
 # Stage between the SRAM branches' tap and the register tree
 export CTS_REGISTER_ROOT_CELL = sg13g2_buf_16
 
-# Repeaters on longer clock nets after the SRAM branches (um)
+# Repeaters on longer clock nets after the SRAM branches (um), and buffers
+# under any clock net over the kit's fanout limit of 8 (run 06: the tck
+# root drove 16 loads)
 export CTS_WIRE_LENGTH = 400
+export CTS_MAX_FANOUT  = 8
+export CTS_FANOUT_CELL = sg13g2_buf_16
 
 # Register leaves under the floor get one stage a round (ns)
 export CTS_FLOOR       = 2.50
@@ -163,12 +167,29 @@ export CTS_SRAM_ROUNDS      = 8
 
 export SETUP_SLACK_MARGIN      = 0
 export CTS_SETUP_ITERATIONS    = 30
+
+# Electrical repair keeps a fifth of each slew and capacitance limit in
+# hand: run 06 passed the flow's repair and broke 35 slew and 35
+# capacitance limits at sign-off, whose slow corner has 12% more
+# capacitance than the flow's estimates.
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN  = 20
 export HOLD_SLACK_MARGIN       = 0.05
 export HOLD_MAX_BUFFER_PERCENT = 20
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# Clock nets on Metal4 and Metal5, whose resistance is a quarter to a half
+# of Metal2's and Metal3's, and Metal5 runs over the SRAMs: in run 06 the
+# routed tree reached 3.246 ns where placement gave 2.961 ns.
+export MIN_CLOCK_ROUTING_LAYER = Metal4
+
+# Setup repair with routed wires, buffers allowed (run 06: the BIST enable
+# nets to the lane banks were left on 1.5 ns slews and missed by 0.77 ns)
+export GRT_SETUP_MARGIN     = 0.10
+export GRT_SETUP_ITERATIONS = 30
 
 # Global routing takes less of Metal2 and Metal3 than placement assumed
 export GRT_ADJUSTMENTS        = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -186,10 +207,21 @@ export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 # Extraction and ECO
 # ------------------------------------------------------------------------------
 
-# One set of rules for both corners, unscaled
-export RCX_SCALE_SLOW = 1.0
-export RCX_SCALE_FAST = 1.0
-export ECO_REPAIR_HOLD    = 1
+# One set of rules, nominal; the slow corner takes 1.12 times its
+# capacitance and the fast one 0.88 times, as sign-off does
+export RCX_CAP_SCALE_SLOW = 1.12
+export RCX_CAP_SCALE_FAST = 0.88
+
+# The ECO repairs slew and capacitance, then setup with a margin, then hold,
+# on the extracted database, and repairs the antennas of the nets that it
+# routes again (run 06: two nets that the ECO rerouted broke the antenna
+# rule at sign-off).
+export ECO_REPAIR_DESIGN    = 1
+export ECO_REPAIR_SETUP     = 1
+export ECO_SETUP_MARGIN     = 0.05
+export ECO_SETUP_ITERATIONS = 30
+export ECO_REPAIR_HOLD      = 1
+export ECO_ANTENNA_ROUNDS   = 3
 export ECO_ROUTE_ATTEMPTS = 4
 
 # ------------------------------------------------------------------------------

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 report_corners "before repair"
 
 # Electrical repair leaves the clock nets alone
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+  -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Setup first without new buffers, for the reason given in resize.tcl, then
 # hold at the fast corner with a margin, keeping setup where it is. Setup

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl: routed timing check and hold fixes on the filled database
+# eco.tcl: electrical, setup and hold fixes on the filled database
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -25,12 +25,13 @@ foreach corner $::env(CORNERS) {
 routed_timing "routed" $fill_paths
 
 # ------------------------------------------------------------------------------
-# Hold fixes
+# Repair
 # ------------------------------------------------------------------------------
 
-# A round removes the fill, inserts hold buffers, legalizes, and reroutes the
-# nets of every cell that was added, resized or moved. The fill then goes
-# back in.
+# A round removes the fill; repairs slew and capacitance with a margin, then
+# setup with a margin, then hold; legalizes; and reroutes the nets of every
+# cell that was added, resized or moved. Antennas on the rerouted nets are
+# repaired, and the fill then goes back in.
 proc cell_states { } {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,13 +47,26 @@ proc strip_wire { net } {
   }
 }
 
+set setup_slack [sta::worst_slack -max -scene slow]
 set hold_slack [tcl::mathfunc::min [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-if { $::env(ECO_REPAIR_HOLD) && $hold_slack < 0 } {
+puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns before repair" $setup_slack $hold_slack]
+if { $::env(ECO_REPAIR_DESIGN) || $::env(ECO_REPAIR_SETUP) || $::env(ECO_REPAIR_HOLD) } {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
+  if { $::env(ECO_REPAIR_DESIGN) } {
+    repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+      -cap_margin $::env(REPAIR_CAP_MARGIN)
+  }
+  if { $::env(ECO_REPAIR_SETUP) } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+      -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp \
+      -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
+  }
+  if { $::env(ECO_REPAIR_HOLD) } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+      -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
+  }
   detailed_placement
 
   set touched [dict create]
@@ -94,11 +108,21 @@ if { $::env(ECO_REPAIR_HOLD) && $hold_slack < 0 } {
       strip_wire [$block findNet $name]
     }
   }
+
+  # Diode rounds on the rerouted wires, as in the routing stage
+  for { set round 1 } { $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
+    if { [check_antennas] == 0 } {
+      break
+    }
+    repair_antennas $::env(ANTENNA_DIODE)
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   filler_placement $::env(FILL_CELLS)
   global_connect
   set changed 1
 } else {
-  puts [format "ECO: no hold repair (worst hold slack %.3f ns)" $hold_slack]
+  puts "ECO: no repair enabled"
   set changed 0
 }
 

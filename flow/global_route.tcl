@@ -29,11 +29,15 @@ report_corners "global route"
 # Repair with routed wires
 # ------------------------------------------------------------------------------
 
-# Slew and capacitance from the routed lengths, then hold alone: setup moves
-# here are slow and the RTL decides setup. Each edit is legalized and its
-# nets routed again incrementally.
+# Slew and capacitance from the routed lengths with a margin, setup with
+# buffers allowed, then hold. Each edit is legalized and its nets routed
+# again incrementally.
 global_route -start_incremental
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+  -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations $::env(GRT_SETUP_ITERATIONS) -skip_last_gasp \
+  -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
 if { $::env(GRT_REPAIR_HOLD) } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint

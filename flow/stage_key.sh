@@ -31,7 +31,7 @@ done
   # Settings named in the Tcl files, and the corner libraries and RC scales
   # that common.tcl names by pattern
   names=$(grep -oh 'env([A-Z_][A-Z0-9_]*)' "$@" 2>/dev/null | sed 's/^env(//; s/)$//' | sort -u || true)
-  names="$names SLOW_LIB_FILES FAST_LIB_FILES RCX_SCALE_SLOW RCX_SCALE_FAST"
+  names="$names SLOW_LIB_FILES FAST_LIB_FILES RCX_CAP_SCALE_SLOW RCX_CAP_SCALE_FAST"
   printf '== settings\n'
   for name in $(printf '%s\n' $names | sort -u); do
     grep -E "^export ${name}=" "$vars" || printf 'unset %s\n' "$name"

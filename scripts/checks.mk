@@ -5,6 +5,7 @@
 CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/echo_canceller/base
 SCAN_DB       ?= $(CHECK_RESULTS)/3_2_place_scan.odb
 CLOCK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_SPEF    ?= $(CHECK_RESULTS)/6_final_slow.spef
 FLOORPLAN_DB  ?= $(CHECK_RESULTS)/3_2_place_scan.odb
 IR_DIR        ?= build/signoff/echo_canceller/ir
 CHECKS        := build/checks
@@ -55,7 +56,7 @@ check-scan-shift-cut:
 # ------------------------------------------------------------------------------
 
 check-clock-tree:
-	CLOCK_DB=$(CLOCK_DB) FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl
 
 # Passes only when clk made 3.1 ns late is seen to fail the cap
