@@ -18,13 +18,13 @@ save_image -width 2400 \
   $pictures/route.png
 puts "Wrote $pictures/route.png"
 
-# The clock nets over the SRAMs and the tree's buffers
+# The clock nets over the SRAMs, the flops and the tree's buffers
 save_image -width 2400 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Nets/Signal} false} \
-  -display_option {{Instances/StdCells} false} \
-  -display_option {{Instances/StdCells/Clock tree} true} \
+  -display_option {{Instances/StdCells/Combinational} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {{Misc/Instances/Pins} false} \
   -display_option {{Misc/Instances/Names} false} \
   -display_option {{Misc/Scale bar} true} \

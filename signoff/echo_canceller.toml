@@ -16,6 +16,12 @@ gds   = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's main DRC rules run on every signoff run. Its extra rules are
+# left out, as a release run of a block over 10,000 cells leaves them out:
+# on this die one of their groups alone had run 2 h 40 min and not ended.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
