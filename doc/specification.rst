@@ -418,6 +418,13 @@ scan netlist holds 1.14 mm2 of cells, so the core is 3.89 mm2, 2,416.8 x
 1,610.3 um. The outline is fixed at RTL freeze from the measured scan-netlist
 area.
 
+At RTL freeze (the RTL of commit 25c3d46) the scan netlist holds 80,506
+standard cells of 1,219,614 um2 and the macros 962,666 um2, 2,182,280 um2 in
+all. At 54% utilization and 3:2 this gives a core of 2,462.4 x 1,640.5 um
+(4.0396 mm2, 54.02%) and, with margins of 2.4 um and 3.78 um, a die of
+2,467.2 x 1,648.1 um (4.0661 mm2). Figures from the scan netlist of runs 03
+and 09 and from sign-off's figures of run 09.
+
 The banks stand in two columns flush with the west and east core edges. Each
 lane's tap bank (pins down) and history bank (mirrored, pins up) face the
 lane's band. Lanes 0 and 1 are on the left and lanes 2 and 3 on the right. The

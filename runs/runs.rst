@@ -7,10 +7,13 @@ Implementation Runs
 =====================
 
 Every run that decided something is listed in the next table, failed ones
-too. Timing is at the slow corner (slow_1p08V_125C) with 5% OCV and 0.22 ns
+too. Runs 07 and 09 give sign-off's figures (slow corner, func mode, with
+sign-off's extraction); the others give the flow's own. Timing is at the slow corner (slow_1p08V_125C) with 5% OCV and 0.22 ns
 setup uncertainty, in the func mode unless a mode is named, and uses ideal
 clocks before the clock tree. Hold is the worst of both corners. Area is the
-standard-cell area without fill. Each run has a record of its own.
+standard-cell area without fill. In the commit column, the RTL is that of
+25c3d46 throughout runs 02 to 09; the commit named is that of the flow stages
+from run 07 on, and of the RTL before. Each run has a record of its own.
 
 ==== ========================= ========== ========== =========== ========= ========= ============ ========
 Run  Stage reached             WNS (ns)   TNS (ns)   Hold (ns)   Overflow  DRC       Area (um2)   Commit
@@ -20,4 +23,7 @@ Run  Stage reached             WNS (ns)   TNS (ns)   Hold (ns)   Overflow  DRC  
 03   detailed placement        +0.040     0          -0.659      not run   not run   1,219,614    25c3d46
 05   global route              -0.883     -144.9     -0.202      0         not run   not measured 25c3d46
 06   ECO after detailed route  -0.907     -12.1      +0.033      0         0 router not measured 25c3d46
+07   signoff run on run 06     -1.436     -38.1      +0.029      0         0         1,411,100    cbdb46b
+08   clock tree (abandoned)    -0.562     -7.9       -0.042      not run   not run   not measured trial
+09   GDS, whole signoff run    -0.463     -2.854     +0.032      0         0         1,414,850    96c3be9
 ==== ========================= ========== ========== =========== ========= ========= ============ ========
