@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling, twice the planned 32,000 cells
-cells = 64000
+# Ceiling, twice the planned size. The plan's 32,000 cells was corrected
+# after trial synthesis to about 78,000 logic cells at four lanes.
+cells = 156000
 
 [limits]
 # 2% at 1.25 times peak power is 1.6% at the peak workload's power
@@ -73,5 +74,11 @@ figure = "bench_cycles_per_sample"
 max    = 256
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max    = 4
+
+# Outline fixed at RTL freeze: 3:2 at 54% utilization, die 2,469.6 x 1,651.9 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4080000
