@@ -74,8 +74,10 @@ export REMOVE_CELLS_FOR_LEC =
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 1.5
+# Outline fixed at RTL freeze (specification, section 9): 54% of the frozen
+# scan netlist and the SRAMs, 3:2 wide; die 2,469.6 x 1,651.86 um
+export CORE_WIDTH        = 2464.8
+export CORE_HEIGHT       = 1644.3
 export CORE_MARGIN_X     = 2.4
 export CORE_MARGIN_Y     = 3.78
 export PLACE_SITE        = CoreSite

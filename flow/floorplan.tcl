@@ -29,11 +29,12 @@ proc snap_near { value step } {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core holds the scan netlist's cells and the SRAMs at the specified
-# utilization, in a 3:2 rectangle. Its width is a multiple of 2.4 um (five
-# sites), which keeps the tap straps at W / 20 steps on the manufacturing
-# grid. A margin of a few tracks around the core keeps the edge rails and
-# their via stacks inside the die.
+# The outline was fixed at RTL freeze from the frozen scan netlist and the
+# SRAMs at 54% utilization, 3:2 wide (specification, section 9), and the
+# core is given as numbers. Its width is a multiple of 2.4 um (five sites),
+# which keeps the tap straps at W / 20 steps on the manufacturing grid, and
+# its height a whole number of rows. A margin of a few tracks around the
+# core keeps the edge rails and their via stacks inside the die.
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == $::env(SRAM_MASTER) } {
@@ -56,11 +57,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set core_area   [expr { ($cell_area + $macro_area) / $utilization }]
-set core_width  [snap_near [expr { sqrt($core_area * $aspect) }] [expr { 5 * $site_width }]]
-set core_height [snap_near [expr { $core_width / $aspect }] $row_height]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if { abs($core_width / (5 * $site_width) - round($core_width / (5 * $site_width))) > 1e-6 ||
+     abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
+  flow_fail "core of $core_width x $core_height um is off the site and row grid"
+}
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
 set core_x0     $margin_x
@@ -73,7 +75,6 @@ set height      [expr { $core_y1 + $margin_y }]
 puts "Outline"
 puts [format "  standard cells  %12.1f um2" $cell_area]
 puts [format "  SRAMs           %12.1f um2  (%d x %.2f x %.2f um)" $macro_area [llength $srams] $sram_width $sram_height]
-puts [format "  core target     %12.1f um2  at %.0f%%" $core_area [expr { $utilization * 100 }]]
 puts [format "  core            %8.2f x %.2f um = %.1f um2, utilization %.2f%%, aspect %.3f" \
   $core_width $core_height [expr { $core_width * $core_height }] \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }] \

@@ -28,6 +28,7 @@ proc microns { value } {
 
 set sram_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 set utilization_target    54.0
+set frozen_core_um        {2464.8 1644.3}
 set aspect_target         1.5
 set aspect_tolerance      0.01
 set edge_tolerance_um     1.0
@@ -152,10 +153,16 @@ result utilization [expr { abs($utilization - $utilization_target) <= $utilizati
     $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance \
     $added_area [expr { $core_area > 0 ? 100.0 * ($cell_area + $added_area + $macro_area) / $core_area : 0 }]]
 
-set ratio [setting CORE_ASPECT_RATIO]
-set share [setting CORE_UTILIZATION]
-set settings_ok [expr { ($ratio eq "" || $ratio == $aspect_target) && ($share eq "" || $share == $utilization_target) }]
-result outline_settings $settings_ok "CORE_ASPECT_RATIO '$ratio', CORE_UTILIZATION '$share'"
+# The outline was fixed at RTL freeze: the settings and the database must
+# both give the frozen core
+lassign $frozen_core_um frozen_width frozen_height
+set width_setting  [setting CORE_WIDTH]
+set height_setting [setting CORE_HEIGHT]
+set settings_ok [expr { [string is double -strict $width_setting] && [string is double -strict $height_setting]
+  && abs($width_setting - $frozen_width) < 0.005 && abs($height_setting - $frozen_height) < 0.005
+  && abs([microns [$core dx]] - $frozen_width) < 0.005 && abs([microns [$core dy]] - $frozen_height) < 0.005 }]
+result outline_settings $settings_ok [format "CORE_WIDTH '%s', CORE_HEIGHT '%s', core %.2f x %.2f um (frozen %.1f x %.1f)" \
+  $width_setting $height_setting [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
 
 # ------------------------------------------------------------------------------
 # Macros: count, orientation, columns, keep-outs

@@ -2,8 +2,8 @@
 # floorplan_bad.mk: flow settings with planted faults
 # ==============================================================================
 
-# Utilization above the plan, signals allowed onto TopMetal1
-export CORE_UTILIZATION  = 70
-export CORE_ASPECT_RATIO = 1.5
+# Outline other than the frozen one, signals allowed onto TopMetal1
+export CORE_WIDTH        = 2116.8
+export CORE_HEIGHT       = 1410.6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
