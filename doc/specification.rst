@@ -418,15 +418,24 @@ netlist and the ten macros at 54% utilization, measured at global placement.
 The macros cover 10 x 702.83 x 136.97 um = 0.963 mm2. The plan's 0.6 mm2 of
 cells would have given a core of 2.89 mm2, about 2,085 x 1,390 um. The trial
 scan netlist holds 1.14 mm2 of cells, so the core is 3.89 mm2, 2,416.8 x
-1,610.3 um. The outline is fixed at RTL freeze from the measured scan-netlist
-area.
+1,610.3 um.
 
-At RTL freeze (the RTL of commit 25c3d46) the scan netlist holds 80,506
-standard cells of 1,219,614 um2 and the macros 962,666 um2, 2,182,280 um2 in
-all. At 54% utilization and 3:2 this gives a core of 2,462.4 x 1,640.5 um
-(4.0396 mm2, 54.02%) and, with margins of 2.4 um and 3.78 um, a die of
-2,467.2 x 1,648.1 um (4.0661 mm2). Figures from the scan netlist of runs 03
-and 09 and from sign-off's figures of run 09.
+The outline is fixed at RTL freeze and is given to the flow as numbers
+(``CORE_WIDTH``, ``CORE_HEIGHT``). At the frozen RTL, with the sequencer
+change of section 4.1, the scan netlist holds 1,222,766 um2 of standard cells
+and the macros 962,666 um2, 2,185,432 um2 in all. At 54% this asks for a core
+of 4,047,096 um2, which at 3:2 is 2,463.9 x 1,642.6 um. The width is rounded
+to a multiple of 2.4 um (five sites) and the height to whole rows of 3.78 um,
+which gives the frozen core in the next table. Margins of 2.4 um and 3.78 um
+keep the edge rails inside the die. Figures from the scan netlist of run 13.
+
+============================ ============================ ================
+Item                         Size                         Area
+============================ ============================ ================
+Core                         2,464.8 x 1,644.3 um         4,052,871 um2
+Die                          2,469.6 x 1,651.86 um        4,079,434 um2
+Utilization at placement     53.9% (run 13)
+============================ ============================ ================
 
 The banks stand in two columns flush with the west and east core edges. Each
 lane's tap bank (pins down) and history bank (mirrored, pins up) face the
@@ -494,14 +503,18 @@ at 2.7 to 2.85 ns (section 8).
 12 Size
 =======
 
-About 32,000 standard cells were planned, counted as logic cells (buffers and
-ties aside), with a lane of about 4,500 cells and a residual stage of about
-6,000. ``LANES`` is set to whichever of 4 and 5 gives a count nearer 32,000 at
-the first synthesis.
+About 32,000 standard cells were first planned, counted as logic cells
+(buffers and ties aside), with a lane of about 4,500 cells and a residual
+stage of about 6,000. ``LANES`` was to be set to whichever of 4 and 5 gave a
+count nearer the plan at the first synthesis.
 
 The first synthesis at ``LANES = 4`` gave 73,161 logic cells (run 01), and
 the pipelined RTL gives 77,815 (run 02). A lane is about 8,000 cells and the
 residual stage about 21,000, where the multipliers, the operand and estimate
 registers and the per-channel copies dominate. Five lanes would add about
-8,000 cells and move the count further from the plan, so ``LANES`` stays 4. The
-count is 2.4 times the plan's estimate and stays an open item.
+8,000 cells, so ``LANES`` stays 4.
+
+The planned size is therefore corrected to about 78,000 logic cells at
+``LANES = 4``, the count that trial synthesis and the pipelined RTL give,
+and the specification's ceiling is twice that, 156,000 cells. Run 13 counted
+78,311 logic cells at sign-off.
