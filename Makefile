@@ -38,7 +38,7 @@ endef
 .PHONY: all synth floorplan place cts grt route eco final gds handoff image signoff
 .PHONY: flow-ci vars clean-flow report-place FORCE
 .PHONY: do-synth do-scan do-floorplan do-pdn do-global-place do-stitch do-resize do-detail-place do-image
-.PHONY: do-cts do-clock-branches do-cts-repair do-global-route do-detail-route do-fill do-eco do-final
+.PHONY: do-cts do-clock-branches do-cts-repair do-global-route do-detail-route do-fill do-eco do-eco-size do-final
 .PHONY: do-gds do-handoff do-route-image
 
 all: gds
@@ -181,11 +181,15 @@ final: $(STAMPS)/final
 gds: $(STAMPS)/gds
 
 $(eval $(call keyed,eco,fill,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_1_eco.odb))
-$(eval $(call keyed,final,eco,flow/final.tcl $(COMMON),$(RESULTS)/6_final.odb))
+$(eval $(call keyed,eco-size,eco,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_2_eco.odb))
+$(eval $(call keyed,final,eco-size,flow/final.tcl $(COMMON),$(RESULTS)/6_final.odb))
 $(eval $(call keyed,gds,final,$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt,$(RESULTS)/6_final.gds))
 
+# Two ECO rounds, each on the database and extraction of the one before
 do-eco:
-	$(call stage,eco,6_1_eco)
+	export ECO_ROUND=1 && $(call stage,eco,6_1_eco)
+do-eco-size:
+	export ECO_ROUND=2 && $(call stage,eco,6_2_eco)
 do-final:
 	$(call stage,final,6_2_final)
 

@@ -2,14 +2,13 @@
 # echo_canceller.sdc: clocks, ports and exceptions for every mode
 # ==============================================================================
 
-# Sign-off names the mode in SIGNOFF_MODE. Without it the file describes the
-# flow's merged mode, with scan_en and test_mode left free so that placement
-# and repair see the shift and test-mode paths too.
-set mode flow
+# SIGNOFF_MODE names the mode, func when it is unset. The flow and
+# sign-off time the same four modes.
+set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func shift capture bist}} {
+if {$mode ni {func shift capture bist}} {
     error "echo_canceller.sdc: unknown mode $mode"
 }
 

@@ -303,7 +303,6 @@ proc skew_failing_captures { margin ceiling cells } {
   foreach pin [register_clock_pins] {
     dict set registers [get_full_name [get_cells -of_objects $pin]] 1
   }
-  scan_enable_low
   set wanted [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
@@ -328,7 +327,6 @@ proc skew_failing_captures { margin ceiling cells } {
     }
     dict set launch $name $worst
   }
-  scan_enable_free
   set groups [dict create]
   set skipped 0
   dict for { name entry } $wanted {

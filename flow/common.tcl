@@ -26,8 +26,15 @@ proc save_stage { name } {
 }
 
 # The SDC is read from the project on every stage, so that a constraint edit
-# needs no new synthesis. An object that matches nothing fails a strict run.
-proc read_constraints { } {
+# needs no new synthesis. It describes the sign-off mode that SIGNOFF_MODE
+# names, func unless a stage has chosen another. An object that matches
+# nothing fails a strict run.
+proc read_constraints { { mode "" } } {
+  if { $mode ne "" } {
+    set ::env(SIGNOFF_MODE) $mode
+  } elseif { ![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "" } {
+    set ::env(SIGNOFF_MODE) func
+  }
   utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
   set messages [utl::teeStringEnd]
@@ -129,37 +136,87 @@ proc check_supplies { args } {
 }
 
 # ------------------------------------------------------------------------------
-# Timing summary
+# Modes and timing summary
 # ------------------------------------------------------------------------------
 
-# The flow's constraints leave scan_en free, so that hold repair sees the
-# shift paths. Setup repair holds it low: every mode that runs at the core
-# period has it low, and the shift paths into the scan pins, timed at the
-# core period, would otherwise take the repair's effort (run 10: the worst
-# endpoint after the tree was a TAP flop's scan enable pin).
-proc scan_enable_low { } {
-  set_case_analysis 0 [get_ports scan_en]
+# Repair and reports time the sign-off modes one at a time, with their case
+# values: func and capture at the core period, shift at the scan period. A
+# merged mode with test_mode free put paths from test_mode, which every
+# sign-off mode holds constant, at the top of the repair's list (run 13:
+# -1.279 ns after the ECO). bist times as func with the banks' BIST enables
+# held, so the flow leaves it to sign-off.
+set ::setup_modes {func capture}
+set ::hold_modes  {func capture shift}
+set ::parasitics_source {}
+
+# The stage's parasitics: placement, global_routing, or spef with a list of
+# corner and file pairs. They are loaded again after each read of the
+# constraints, whose port loads they would otherwise miss.
+proc use_parasitics { kind { paths {} } } {
+  set ::parasitics_source [list $kind $paths]
+  load_parasitics
 }
 
-proc scan_enable_free { } {
-  unset_case_analysis [get_ports scan_en]
+proc load_parasitics { } {
+  lassign $::parasitics_source kind paths
+  switch $kind {
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    spef           { read_corner_parasitics $paths }
+    ""             { }
+    default        { utl::error FLW 41 "unknown parasitics $kind" }
+  }
 }
 
-# Setup and hold at every corner of the session, printed and kept in
-# stage_timing.txt with the stage's label. Setup is taken with the scan
-# enable low, hold with it free.
-proc report_corners { label } {
+proc use_mode { mode } {
+  if { [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq $mode } {
+    return
+  }
+  read_constraints $mode
+  load_parasitics
+}
+
+proc repair_setup_modes { args } {
+  foreach mode $::setup_modes {
+    use_mode $mode
+    repair_timing -setup {*}$args
+  }
+  use_mode func
+}
+
+# Hold is repaired with func last: a repair keeps setup only in the mode at
+# hand, and func is the one that binds.
+proc repair_hold_modes { args } {
+  foreach mode [lreverse $::hold_modes] {
+    use_mode $mode
+    repair_timing -hold {*}$args
+  }
+  use_mode func
+}
+
+# Setup and hold in each mode at every corner of the session, printed and
+# kept in stage_timing.txt with the stage's label, with the worst setup
+# endpoint of each mode for comparison with sign-off's report
+proc report_corners { label { modes "" } } {
+  if { $modes eq "" } {
+    set modes $::hold_modes
+  }
   set lines {}
-  scan_enable_low
-  foreach corner $::env(CORNERS) {
-    lappend setup $corner [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner]
+  foreach mode $modes {
+    use_mode $mode
+    foreach corner $::env(CORNERS) {
+      lappend lines [format "%-24s %-7s %-4s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f ns" \
+        $label $mode $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if { $path ne "" } {
+      lappend lines [format "%-24s %-7s worst setup endpoint %s (%.3f ns)" $label $mode \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
   }
-  scan_enable_free
-  foreach { corner worst total } $setup {
-    lappend lines [format "%-28s %-5s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f ns" \
-      $label $corner $worst $total \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-  }
+  use_mode func
   set text [join $lines "\n"]
   puts $text
   set handle [open $::env(REPORTS_DIR)/stage_timing.txt a]

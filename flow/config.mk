@@ -94,6 +94,11 @@ export PIN_EDGE_KEEPOUT     = 12
 export PIN_EDGE_DENSITY     = 40
 export SPINE_SIDE_KEEPOUT   = 4
 
+# Fence of the east output registers along the core's east edge: depth,
+# and reach above and below the pin row (um)
+export PORT_FENCE_DEPTH = 30
+export PORT_FENCE_REACH = 8
+
 # Scan: clk chains, and the first stages of the synchronizers (name patterns)
 export SCAN_CHAINS       = 8
 export SYNC_FIRST_STAGES = *.first_stage*
@@ -114,6 +119,9 @@ export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
 export PLACE_DENSITY       = 0.60
 export TIE_SEPARATION      = 0
 export TNS_END_PERCENT     = 100
+
+# Setup sizing after placement keeps a margin for the tree and the routes
+export PLACE_SETUP_MARGIN  = 0.20
 export MAX_UTILIZATION     = 75
 
 # ------------------------------------------------------------------------------
@@ -173,8 +181,11 @@ export CTS_SRAM_ROUNDS      = 8
 # Repair after the tree
 # ------------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN      = 0
-export CTS_SETUP_ITERATIONS    = 30
+# Setup after the tree is repaired with a margin for the global route,
+# which read 0.8 ns worse than placement on the same paths in run 13 (lane
+# multiply paths, -0.086 ns after the tree and -0.845 ns at global route)
+export SETUP_SLACK_MARGIN      = 0.30
+export CTS_SETUP_ITERATIONS    = 60
 
 # Electrical repair keeps a fifth of each slew and capacitance limit in
 # hand: run 06 passed the flow's repair and broke 35 slew and 35
@@ -196,8 +207,8 @@ export MIN_CLOCK_ROUTING_LAYER = Metal4
 
 # Setup repair with routed wires, buffers allowed (run 06: the BIST enable
 # nets to the lane banks were left on 1.5 ns slews and missed by 0.77 ns)
-export GRT_SETUP_MARGIN     = 0.10
-export GRT_SETUP_ITERATIONS = 30
+export GRT_SETUP_MARGIN     = 0.15
+export GRT_SETUP_ITERATIONS = 60
 
 # Global routing takes less of Metal2 and Metal3 than placement assumed
 export GRT_ADJUSTMENTS        = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -234,24 +245,28 @@ export ECO_SKEW_CEILING = 2.90
 export ECO_SRAM_SLEW   = 0.48
 export ECO_SRAM_BUFFER = sg13g2_buf_4
 
-# The ECO repairs slew and capacitance, then setup with a margin, then hold,
-# on the extracted database, and repairs the antennas of the nets that it
-# routes again (run 06: two nets that the ECO rerouted broke the antenna
-# rule at sign-off).
-export ECO_REPAIR_DESIGN    = 1
+# The ECO runs two rounds, each on the extraction of the one before: setup
+# with a margin, hold, then slew and capacitance by sizing drivers, and the
+# antennas of the nets that it routes again (run 06: two nets that the ECO
+# rerouted broke the antenna rule at sign-off). It adds no buffer for slew
+# or capacitance: run 10's second round of repair_design went from -0.736 ns
+# to -3.125 ns, because the buffers that it adds are sized without wires
+# (EST-0027) and then drive routed wires of a millimetre. The margin covers
+# the difference between the flow's extraction and sign-off's (run 13:
+# -0.095 ns in the flow, -0.137 ns at sign-off).
 export ECO_REPAIR_SETUP     = 1
-export ECO_SETUP_MARGIN     = 0.05
-export ECO_SETUP_ITERATIONS = 30
+export ECO_SETUP_MARGIN     = 0.10
+export ECO_SETUP_ITERATIONS = 60
 export ECO_REPAIR_HOLD      = 1
+export ECO_SIZING_ROUNDS    = 3
 export ECO_ANTENNA_ROUNDS   = 3
-export ECO_ROUTE_ATTEMPTS = 4
-# Rounds of repair, each on a fresh extraction of the one before. One round
-# runs: on run 10's routed database a second round went from -0.736 ns to
-# -3.125 ns after extraction, because the buffers that repair_design adds
-# are sized without wires (EST-0027) and then drive routed wires of a
-# millimetre (after a third round, one sg13g2_buf_1 that it had added on
-# the BIST control net took 1.86 ns).
-export ECO_ROUNDS         = 1
+export ECO_ROUTE_ATTEMPTS   = 4
+
+# Register clock pins over this slew at the slow corner get a stage in
+# front (ns). Sign-off holds clock pins to 150 ps at typical, where run 13's
+# slews were 0.64 to 0.75 of the slow corner's.
+export ECO_CLOCK_SLEW      = 0.19
+export ECO_CLOCK_SLEW_CELL = sg13g2_buf_8
 
 # ------------------------------------------------------------------------------
 # Hand-off views

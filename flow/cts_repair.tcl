@@ -5,14 +5,14 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage 4_2_cts_branches.odb
 set_routing
-estimate_parasitics -placement
+use_parasitics placement
 
 # The port delays count from the measured register mean once the tree is
 # built, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
-report_corners "before repair"
+load_parasitics
+report_corners "before repair" func
 
 # Electrical repair leaves the clock nets alone
 repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
@@ -22,12 +22,10 @@ repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
 # hold at the fast corner with a margin, keeping setup where it is. Setup
 # repair is capped: uncapped, its first pass over 6,700 failing endpoints
 # had not ended after 15 minutes.
-scan_enable_low
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_setup_modes -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(CTS_SETUP_ITERATIONS) -skip_last_gasp -skip_buffering \
   -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
-scan_enable_free
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+repair_hold_modes -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
 
 detailed_placement
@@ -36,7 +34,7 @@ if { [catch { check_placement -verbose } message] } {
   flow_fail "placement after repair is not legal: $message"
 }
 global_connect
-estimate_parasitics -placement
+load_parasitics
 report_corners "after repair"
 report_design_area
 check_supplies

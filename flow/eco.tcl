@@ -4,37 +4,42 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
-load_stage 5_3_fill.odb
+# Two rounds, each a stage of its own on the database that the one before
+# wrote, with that database's extraction: the first trims the clock and
+# repairs with buffers allowed, the second repairs by sizing what the first
+# added, once its wires are routed and extracted.
+set round $::env(ECO_ROUND)
+set source [expr { $round == 1 ? "5_3_fill" : "6_[expr { $round - 1 }]_eco" }]
+set target 6_${round}_eco
+load_stage $source.odb
 set_routing
 set block [ord::get_db_block]
 
 # The fill stage's SPEF at both corners, with the constraints read after it
 # so that the port delays follow the routed tree's mean. The SPEF is read
 # again after the constraints, whose port loads it would otherwise miss.
-proc routed_timing { label paths } {
+proc routed_timing { label paths { modes "" } } {
   read_corner_parasitics $paths
   set ::clock_tree_built 1
-  read_constraints
-  read_corner_parasitics $paths
-  report_corners $label
+  read_constraints func
+  use_parasitics spef $paths
+  report_corners $label $modes
 }
 
-set fill_paths {}
+set source_paths {}
 foreach corner $::env(CORNERS) {
-  lappend fill_paths $corner $::env(RESULTS_DIR)/5_3_fill_$corner.spef
+  lappend source_paths $corner $::env(RESULTS_DIR)/${source}_$corner.spef
 }
-routed_timing "routed" $fill_paths
-scan_enable_low
+routed_timing "before ECO round $round" $source_paths func
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-scan_enable_free
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# A round removes the fill; repairs slew and capacitance with a margin, then
-# setup with a margin, then hold; legalizes; and reroutes the nets of every
-# cell that was added, resized or moved. Antennas on the rerouted nets are
+# A round removes the fill; repairs setup with a margin, then hold, then
+# slew and capacitance; legalizes; and reroutes the nets of every cell that
+# was added, resized or moved. Antennas on the rerouted nets are
 # repaired, and the fill then goes back in.
 proc cell_states { } {
   set states [dict create]
@@ -76,6 +81,102 @@ proc buffer_macro_inputs { master slew cell } {
   return $count
 }
 
+# Slew and capacitance misses on routed wires are fixed by a larger driver
+# of the same function, which keeps the extracted wire. A buffer added here
+# would be sized without its wire (EST-0027) and can end over the limit
+# once routed (run 13: 9 capacitance misses at buffers that the ECO's
+# repair_design added). A miss at an input is charged to the net's driver.
+proc larger_cell { master } {
+  if { ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells */${family}_*] {
+    set name [get_name $cell]
+    if { ![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other] || [get_property $cell dont_use] } {
+      continue
+    }
+    if { $other > $size && ($best eq "" || $other < $best_size) } {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc electrical_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 10000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc size_electrical_drivers { rounds } {
+  set sized 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set drivers [dict create]
+    foreach name [electrical_violators] {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        continue
+      }
+      if { [get_property $pin direction] ne "output" } {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    set changed 0
+    dict for { name cell } $drivers {
+      set master [get_property $cell ref_name]
+      set larger [larger_cell $master]
+      if { $larger eq "" } {
+        puts "ECO sizing: $name ($master) has no larger cell"
+        continue
+      }
+      replace_cell $name $larger
+      incr changed
+    }
+    puts "ECO sizing round $round: [dict size $drivers] drivers over a limit, $changed resized"
+    incr sized $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $sized
+}
+
+# Register clock pins whose slew at the slow corner is over the limit get
+# one stage in front of them, at their centroid, so that the long leaf wire
+# ends at a buffer input (run 13: a repeater on the tck tree drove 206 fF to
+# three TAP registers, 224 ps at the slow corner and 167.5 ps at typical,
+# against sign-off's 150 ps at typical). The SRAM clock pins keep their
+# branches, which set their lead.
+proc split_slow_clock_sinks { limit cell } {
+  set late [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for { net pins } $late {
+    insert_stage $net $pins $cell slew
+  }
+  puts "Clock nets with slow register pins split: [dict size $late]"
+  return [dict size $late]
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -84,42 +185,42 @@ proc buffer_macro_inputs { master slew cell } {
 # resizer times them without wires (EST-0027), so a round's own figures are
 # optimistic (run 10: its setup repair started from -0.601 ns on a
 # database that extraction put at -1.027 ns). Each round therefore starts
-# from a fresh extraction of the one before.
+# from a fresh extraction of the one before, in a session of its own.
 proc eco_round { round } {
   set block [ord::get_db_block]
-  scan_enable_low
   set setup_slack [sta::worst_slack -max -scene slow]
-  scan_enable_free
   set hold_slack [tcl::mathfunc::min [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-  puts [format "ECO round %d: worst setup slack %.3f ns, worst hold slack %.3f ns before repair" \
+  puts [format "ECO round %d: worst setup slack %.3f ns, worst hold slack %.3f ns in func before repair" \
     $round $setup_slack $hold_slack]
 
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
 
-  # Clock trims on the routed arrivals: the port register stages into their
-  # window, then one stage in front of registers that capture a failing path
-  lassign $::env(CTS_PORT_WINDOW) port_low port_high
-  puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
-  skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)
-  buffer_macro_inputs $::env(SRAM_MASTER) $::env(ECO_SRAM_SLEW) $::env(ECO_SRAM_BUFFER)
-
-  if { $::env(ECO_REPAIR_DESIGN) } {
-    repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
-      -cap_margin $::env(REPAIR_CAP_MARGIN)
+  # The first round trims the clock on the routed arrivals: slow clock
+  # sinks get a stage, the port register stages move into their window, and
+  # registers that capture a failing path get one stage in front
+  if { $round == 1 } {
+    split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
+    lassign $::env(CTS_PORT_WINDOW) port_low port_high
+    puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
+    skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)
+    buffer_macro_inputs $::env(SRAM_MASTER) $::env(ECO_SRAM_SLEW) $::env(ECO_SRAM_BUFFER)
   }
+
+  # Setup by sizing alone after the first round, whose new buffers have
+  # been routed and extracted by then
   if { $::env(ECO_REPAIR_SETUP) } {
-    scan_enable_low
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    set buffering [expr { $round == 1 ? {} : {-skip_buffering} }]
+    repair_setup_modes -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
       -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp \
-      -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
-    scan_enable_free
+      -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint {*}$buffering
   }
   if { $::env(ECO_REPAIR_HOLD) } {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    repair_hold_modes -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
       -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
   }
+  size_electrical_drivers $::env(ECO_SIZING_ROUNDS)
   detailed_placement
 
   set touched [dict create]
@@ -176,15 +277,9 @@ proc eco_round { round } {
 }
 
 # Extraction drops the detailed router's patches, so the database is
-# written before it, and a round after the first would work on a database
-# without them (run 12: 16,173 Metal2 minimum-area misses and 6 Metal2
+# written before it (run 12: 16,173 Metal2 minimum-area misses and 6 Metal2
 # notches at sign-off, from a database written after extraction)
-for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
-  eco_round $round
-  if { $round < $::env(ECO_ROUNDS) } {
-    routed_timing "after ECO round $round" [extract_corners 6_1_eco]
-  }
-}
+eco_round $round
 
 if { ![design_is_routed] } {
   flow_fail "nets are left unrouted after the ECO"
@@ -192,10 +287,8 @@ if { ![design_is_routed] } {
 if { [catch { check_placement -verbose } message] } {
   flow_fail "placement after the ECO is not legal: $message"
 }
-save_stage 6_1_eco
+save_stage $target
 
-routed_timing "after ECO" [extract_corners 6_1_eco]
-scan_enable_low
+routed_timing "after ECO round $round" [extract_corners $target]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-scan_enable_free
 report_check_types -max_slew -max_capacitance -max_fanout -violators

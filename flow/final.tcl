@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 6_1_eco.odb
+load_stage 6_2_eco.odb
 set_routing
 global_connect
 check_supplies
@@ -28,8 +28,8 @@ write_verilog -remove_cells $physical $::env(RESULTS_DIR)/6_final.v
 set paths [extract_corners 6_final]
 read_corner_parasitics $paths
 set ::clock_tree_built 1
-read_constraints
-read_corner_parasitics $paths
+read_constraints func
+use_parasitics spef $paths
 report_corners "final"
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -22,8 +22,8 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -verbose
 
-estimate_parasitics -global_routing
-report_corners "global route"
+use_parasitics global_routing
+report_corners "global route" func
 
 # ------------------------------------------------------------------------------
 # Repair with routed wires
@@ -35,19 +35,17 @@ report_corners "global route"
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
   -cap_margin $::env(REPAIR_CAP_MARGIN)
-scan_enable_low
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_setup_modes -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(GRT_SETUP_ITERATIONS) -skip_last_gasp \
   -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
-scan_enable_free
 if { $::env(GRT_REPAIR_HOLD) } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+  repair_hold_modes -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
-report_corners "global route repaired"
+report_corners "global route repaired" func
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -5,10 +5,21 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage 3_2_place_scan.odb
 set_routing
-estimate_parasitics -placement
+use_parasitics placement
 
-# Every port that switches gets its own buffer at the pin.
+# Every port that switches gets its own buffer at the pin. The east output
+# buffers join the port fence, whose edge they stand on.
 buffer_ports
+set block [ord::get_db_block]
+set group [$block findGroup east_port_registers]
+foreach bterm [$block getBTerms] {
+  if { [string match out_* [$bterm getName]] } {
+    set driver [[$bterm getNet] getFirstOutput]
+    if { $driver != "NULL" } {
+      $group addInst [$driver getInst]
+    }
+  }
+}
 
 repair_design -match_cell_footprint
 
@@ -27,10 +38,8 @@ report_tns
 # paths. A setup pass sizes them with placement parasitics. It inserts no
 # buffers, because its rebuffering strung 25 sg13g2_buf_1 in series on the
 # worst residual path (2.5 ns after legalization).
-scan_enable_low
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
+repair_setup_modes -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
   -skip_buffering -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
-scan_enable_free
 
 global_connect
 estimate_parasitics -placement
