@@ -94,11 +94,6 @@ export PIN_EDGE_KEEPOUT     = 12
 export PIN_EDGE_DENSITY     = 40
 export SPINE_SIDE_KEEPOUT   = 4
 
-# Fence of the east output registers along the core's east edge: depth,
-# and reach above and below the pin row (um)
-export PORT_FENCE_DEPTH = 30
-export PORT_FENCE_REACH = 8
-
 # Scan: clk chains, and the first stages of the synchronizers (name patterns)
 export SCAN_CHAINS       = 8
 export SYNC_FIRST_STAGES = *.first_stage*
@@ -170,9 +165,12 @@ export CTS_PORT_CELL      = sg13g2_buf_2
 export CTS_PORT_SLOW_CELL = sg13g2_dlygate4sd1_1
 export CTS_PORT_SLOW_GAP  = 0.35
 
-# SRAM clock pins ahead of the register mean (ns)
+# SRAM clock pins ahead of the register mean (ns). The window is the
+# specification's (section 11), from the SRAM paths' slack in run 13, and
+# the tree aims at its centre, so the SRAM branches get no delay stage:
+# routed leads came out up to 0.16 ns under the placed ones (run 13).
 export CTS_SRAM_ROOT_CELL   = sg13g2_buf_16
-export CTS_SRAM_LEAD_WINDOW = 0.9 1.1
+export CTS_SRAM_LEAD_WINDOW = 0.92 3.37
 export CTS_SRAM_DELAY_CELL  = sg13g2_buf_8
 export CTS_SRAM_STAGE       = 0.1
 export CTS_SRAM_ROUNDS      = 8

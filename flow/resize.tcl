@@ -7,19 +7,8 @@ load_stage 3_2_place_scan.odb
 set_routing
 use_parasitics placement
 
-# Every port that switches gets its own buffer at the pin. The east output
-# buffers join the port fence, whose edge they stand on.
+# Every port that switches gets its own buffer at the pin.
 buffer_ports
-set block [ord::get_db_block]
-set group [$block findGroup east_port_registers]
-foreach bterm [$block getBTerms] {
-  if { [string match out_* [$bterm getName]] } {
-    set driver [[$bterm getNet] getFirstOutput]
-    if { $driver != "NULL" } {
-      $group addInst [$driver getInst]
-    }
-  }
-}
 
 repair_design -match_cell_footprint
 
