@@ -479,14 +479,41 @@ reach its Metal4 VDD!, VDDARRAY! and VSS! pins and leave signal tracks between
 them. The straps over every bank are sized for the tap bank's load, 8.2 mW at
 1.25 times peak, so any bank can carry BIST.
 
-Peak power is estimated at 90 mW at the typical corner, of which the banks'
-Liberty gives about 53 mW (26 pJ a read, 33 pJ a write). At 1.25 times that
-about 94 mA flows per rail, or 19 mA per tap. Static drop is linear in
+The testbench's workload run is the peak case, in which all four channels
+adapt both stages at step code 0 on full-scale, uncorrelated data. On that
+run sign-off's power check measured 152.9 mW at the typical corner in run 13
+(``make signoff`` at commit 6a8195c), of which the ten banks draw 43.7 mW and
+the clock network 47.7 mW. The figure is averaged over the whole run. About 7%
+of the run (the configuration before the first samples, and the status and
+read-back after the last) has no sweep running, so the average while the
+channels adapt is at most 165 mW, and 1.25 times the measured figure is
+still 1.16 times that.
+
+At 1.25 times peak, 191.1 mW at 1.2 V, each rail carries 159 mA, or 32 mA per
+tap when the five taps of a rail share it evenly. Static drop is linear in
 current, so the limit of 2% at 1.25 times peak is 1.6% (19.2 mV) at the
-workload's own power. Current density is held to 70% of the technology's DC
-limit at 1.25 times peak: 0.7 mA/um on Metal1, 1.4 mA/um on Metal5,
-10.5 mA/um on TopMetal1, 0.28 mA a cut on Via1 to Via4 and 0.98 mA a cut on
-TopVia1.
+workload's own power, which sign-off's ir check holds. Current density is
+held to 70% of the technology's DCCURRENTDENSITY at 1.25 times peak. The
+limits and the worst values of run 13 are given in the next table. They come
+from the project's own check, which scales the currents and drops of
+sign-off's ir check by 1.25.
+
+=================== =============== =============== =======
+Item                Limit           Worst, run 13   Share
+=================== =============== =============== =======
+Static drop, VSS    24.0 mV         8.03 mV         0.33
+Static drop, VDD    24.0 mV         6.78 mV         0.28
+Metal1 rails        0.70 mA/um      0.590 mA/um     0.84
+Metal2 to Metal4    1.40 mA/um      0.323 mA/um     0.23
+Metal5              1.40 mA/um      0.463 mA/um     0.33
+TopMetal1           10.5 mA/um      0.350 mA/um     0.03
+Via1 to Via4        0.28 mA a cut   0.032 mA a cut  0.11
+TopVia1             0.98 mA a cut   0.335 mA a cut  0.34
+=================== =============== =============== =======
+
+Both margins are met, with the least room on the Metal1 rails. ``make
+ir-maps`` draws the drop of each rail and the current density of each layer
+at 1.25 times peak for the hand-off.
 
 11 Clock tree
 =============
@@ -495,10 +522,46 @@ The ``clk`` pin is at the south centre. A buffered trunk runs up the spine to
 the die centre and branches into the bands. The target insertion delay is at
 most 2.6 ns at the slow corner with the late derate, which keeps 0.4 ns from
 the 3.0 ns cap. The SRAM clock pins hang from an earlier point of the trunk and
-arrive 0.9 to 1.1 ns ahead of the register mean, which the address hold time
-(0.92 ns at the slow corner) and the read path both need. Leaves have at most
-8 sinks because of the kit's fanout limit. Port registers hang on late branches
-at 2.7 to 2.85 ns (section 8).
+must lead the register mean by 0.92 to 3.37 ns at the slow corner. Leaves have
+at most 8 sinks because of the kit's fanout limit. Port registers hang on late
+branches at 2.7 to 2.85 ns (section 8).
+
+The 3.0 ns cap is the only requirement on the SRAM clock pins, and the lead
+window is derived from the slack of the SRAM paths. A larger lead takes time
+from the setup of the SRAM inputs (address, data, enables and write masks) and
+gives it to the read paths and to input hold, and a smaller lead does the
+reverse. Every SRAM clock pin of run 13 was timed in the func and bist modes,
+which time the same paths, at the slow and fast corners with sign-off's
+parasitics (scripts/report_sram_paths.tcl). A change of lead at the slow corner
+moves the fast corner's lead by 0.44 of it, the largest fast-to-slow ratio of
+lead among the pins and that of a sg13g2_buf_8 stage, so a fast-corner slack
+is worth 1/0.44 times as much slow-corner lead. Each end keeps 50 ps of lead for
+the difference between the flow's extraction and sign-off's. In run 13 the two
+gave the same slow-corner leads and fast-corner hold slacks within 18 ps, which
+is 41 ps of lead. The paths that bind the two ends are listed in the next table.
+
+===== ========================== ======================================= ====== ======== ======== ========
+End   SRAM clock pin             Path                                    Corner Slack    Pin lead Bound
+===== ========================== ======================================= ====== ======== ======== ========
+Lower basis bank B_BIST_CLK      hold, bist_address[7] to B_BIST_ADDR[7] fast   0.049 ns 0.982 ns 0.920 ns
+Upper lane 1 tap bank A_BIST_CLK setup, bist_data to A_BIST_DIN[0]       slow   2.354 ns 1.067 ns 3.371 ns
+===== ========================== ======================================= ====== ======== ======== ========
+
+The lower bound is 0.982 ns less 0.049 / 0.44 ns plus the margin, and the upper
+bound 1.067 ns plus 2.354 ns less the margin. Read setup (1.070 ns at the
+coefficient bank's A_CLK, slow corner) would let the lead fall to 0 ns, and read
+hold (1.352 ns at the fast corner) binds only above 4 ns. The upper end lies
+above the register mean itself, so no tree can reach it. The SRAM's hold
+constraint on its address and data pins depends on the clock and data slews.
+On the worst hold paths of run 13 it is 0.66 to 1.03 ns at the slow corner and
+0.27 to 0.47 ns at the fast corner, where the hold slack is smallest.
+
+The routed lead of run 13 is 0.811 to 1.079 ns at the slow corner, and 12 of the
+40 pins are below 0.92 ns: B_CLK and B_BIST_CLK of the four tap banks, B_CLK of
+the lane 0 and lane 2 history banks, and A_CLK and A_BIST_CLK of the lane 0 tap
+bank. Their own input paths are longer than the binding one, so every SRAM path
+met sign-off's setup and hold there (lane 1's tap bank keeps 0.133 ns of fast
+hold slack at a lead of 0.811 ns).
 
 12 Size
 =======

@@ -15,6 +15,7 @@ import sys
 import zlib
 from collections import defaultdict
 from pathlib import Path
+from types import SimpleNamespace
 
 ROOT = Path(__file__).resolve().parent.parent
 NETS = ("VDD", "VSS")
@@ -29,112 +30,102 @@ SEGMENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 PIN_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
-failures = []
+
+class Unusable(Exception):
+    """An input that is missing or cannot be read"""
 
 
 def fail(message):
-    print(f"IR SCALED FAIL: {message}")
-    sys.exit(1)
-
-
-def miss(message):
-    failures.append(message)
-    print(f"FAIL {message}")
+    raise Unusable(message)
 
 
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--ir", default=str(ROOT / "build/signoff/echo_canceller/ir"),
-                    help="folder with NET.current.csv and NET.voltage.csv")
-parser.add_argument("--db", default=None,
-                    help="the database the csv files were made from (.odb, or .def over the platform LEFs); "
-                         "by default the layout beside the ir folder in signoff's output")
-parser.add_argument("--out", default=str(ROOT / "build/checks/ir_scaled"))
-arguments = parser.parse_args()
+def platform_files():
+    """The platform folder, its technology LEF and the typical Liberty"""
+    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    platform = flow_home / "platforms/ihp-sg13g2"
 
-ir_folder = Path(arguments.ir)
-database = Path(arguments.db) if arguments.db else ir_folder.parent / "layout/final.odb"
-out = Path(arguments.out)
-flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-platform = flow_home / "platforms/ihp-sg13g2"
-tech_lef = platform / "lef/sg13g2_tech.lef"
+    # Signoff's power and ir checks run at the typical corner unless the
+    # configuration names another, and this project's names none.
+    return platform, platform / "lef/sg13g2_tech.lef", platform / "lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
-# Signoff's power and ir checks run at the typical corner unless the
-# configuration names another, and this project's names none.
-typical_liberty = platform / "lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
-if shutil.which("openroad") is None:
-    fail("openroad is not installed")
-paths = [database, tech_lef, typical_liberty]
-paths += [ir_folder / f"{net}.{kind}.csv" for net in NETS for kind in ("current", "voltage")]
-for path in paths:
-    if not path.is_file():
-        fail(f"{path} is missing")
+def require_inputs(ir_folder, paths):
+    if shutil.which("openroad") is None:
+        fail("openroad is not installed")
+    paths = list(paths) + [ir_folder / f"{net}.{kind}.csv" for net in NETS for kind in ("current", "voltage")]
+    for path in paths:
+        if not path.is_file():
+            fail(f"{path} is missing")
 
-if out.exists():
-    shutil.rmtree(out)
-out.mkdir(parents=True)
 
-# A [power] table that names a corner or a rail voltage would move the supply
-configuration = ROOT / "signoff/echo_canceller.toml"
-power_table = re.search(r"^\[power\](.*?)(?=^\[|\Z)", configuration.read_text(), re.M | re.S) if configuration.is_file() else None
-if power_table and re.search(r"^\s*(corner|volts)", power_table.group(1), re.M):
-    fail(f"{configuration} names a power corner or voltage, and this check assumes the typical corner")
+def read_supply(typical_liberty):
+    # A [power] table that names a corner or a rail voltage would move the supply
+    configuration = ROOT / "signoff/echo_canceller.toml"
+    power_table = re.search(r"^\[power\](.*?)(?=^\[|\Z)", configuration.read_text(), re.M | re.S) if configuration.is_file() else None
+    if power_table and re.search(r"^\s*(corner|volts)", power_table.group(1), re.M):
+        fail(f"{configuration} names a power corner or voltage, and this check assumes the typical corner")
 
-match = re.search(r"nom_voltage\s*:\s*([0-9.]+)", typical_liberty.read_text())
-if not match:
-    fail(f"no nom_voltage in {typical_liberty}")
-supply = float(match.group(1))
+    match = re.search(r"nom_voltage\s*:\s*([0-9.]+)", typical_liberty.read_text())
+    if not match:
+        fail(f"no nom_voltage in {typical_liberty}")
+    return float(match.group(1))
+
 
 # ------------------------------------------------------------------------------
 # Technology: layer order, limits, minimum widths
 # ------------------------------------------------------------------------------
 
-layers = []
-kinds = {}
-limits = {}
-widths = {}
-current = None
-for line in tech_lef.read_text().splitlines():
-    words = line.split("#")[0].split()
-    if len(words) >= 2 and words[0] == "LAYER":
-        current = words[1]
-    elif current and words[:1] == ["TYPE"]:
-        kinds[current] = words[1].rstrip(";")
-        if kinds[current] in ("ROUTING", "CUT"):
-            layers.append(current)
-    elif current and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
-        limits[current] = float(words[2].rstrip(";"))
-    elif current and words[:1] == ["WIDTH"] and len(words) == 3 and current not in widths:
-        widths[current] = float(words[1])
-    elif current and words[:2] == ["END", current]:
-        current = None
-routing = [layer for layer in layers if kinds[layer] == "ROUTING"]
-cut_between = {}
-for lower, upper in zip(routing, routing[1:]):
-    between = layers[layers.index(lower) + 1:layers.index(upper)]
-    if len(between) == 1 and kinds[between[0]] == "CUT":
-        cut_between[(lower, upper)] = between[0]
-if not routing or not cut_between:
-    fail(f"no routing and cut layers read from {tech_lef}")
+def read_technology(tech_lef):
+    layers = []
+    kinds = {}
+    limits = {}
+    widths = {}
+    current = None
+    for line in tech_lef.read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            current = words[1]
+        elif current and words[:1] == ["TYPE"]:
+            kinds[current] = words[1].rstrip(";")
+            if kinds[current] in ("ROUTING", "CUT"):
+                layers.append(current)
+        elif current and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+            limits[current] = float(words[2].rstrip(";"))
+        elif current and words[:1] == ["WIDTH"] and len(words) == 3 and current not in widths:
+            widths[current] = float(words[1])
+        elif current and words[:2] == ["END", current]:
+            current = None
+    routing = [layer for layer in layers if kinds[layer] == "ROUTING"]
+    cut_between = {}
+    for lower, upper in zip(routing, routing[1:]):
+        between = layers[layers.index(lower) + 1:layers.index(upper)]
+        if len(between) == 1 and kinds[between[0]] == "CUT":
+            cut_between[(lower, upper)] = between[0]
+    if not routing or not cut_between:
+        fail(f"no routing and cut layers read from {tech_lef}")
+    return SimpleNamespace(lef=tech_lef, layers=layers, kinds=kinds, limits=limits, widths=widths,
+                           routing=routing, cut_between=cut_between)
+
 
 # ------------------------------------------------------------------------------
 # Supply shapes from the database
 # ------------------------------------------------------------------------------
 
-# Wires, via enclosures, block pins and macro supply pins of each net, and
-# every via with its cut count, in database units
-shapes_file = out / "shapes.tsv"
-if database.suffix == ".def":
-    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
-    reading = f"read_lef {tech_lef}\nread_lef {platform}/lef/sg13g2_stdcell.lef\nread_lef {sram}\nread_def {database}\n"
-else:
-    reading = f"read_db {database}\n"
-export = out / "export_shapes.tcl"
-export.write_text(reading + f"""
+def read_grid(database, out, tech_lef, platform):
+    # Wires, via enclosures, block pins and macro supply pins of each net, and
+    # every via with its cut count, in database units
+    shapes_file = out / "shapes.tsv"
+    if database.suffix == ".def":
+        sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+        reading = f"read_lef {tech_lef}\nread_lef {platform}/lef/sg13g2_stdcell.lef\nread_lef {sram}\nread_def {database}\n"
+    else:
+        reading = f"read_db {database}\n"
+    export = out / "export_shapes.tcl"
+    export.write_text(reading + f"""
 set block [ord::get_db_block]
 set out [open {shapes_file} w]
 puts $out "dbu\\t[$block getDbUnitsPerMicron]"
@@ -188,11 +179,34 @@ foreach name {{{' '.join(NETS)}}} {{
 }}
 close $out
 """)
-with open(out / "export_shapes.log", "w") as log:
-    done = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(export)],
-                          stdout=log, stderr=subprocess.STDOUT)
-if done.returncode != 0 or not shapes_file.is_file():
-    fail(f"the shape export failed, see {out / 'export_shapes.log'}")
+    with open(out / "export_shapes.log", "w") as log:
+        done = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(export)],
+                              stdout=log, stderr=subprocess.STDOUT)
+    if done.returncode != 0 or not shapes_file.is_file():
+        fail(f"the shape export failed, see {out / 'export_shapes.log'}")
+
+    # Shapes and vias by net and layer, in bins of SEARCH_UM
+    shapes = defaultdict(lambda: defaultdict(list))
+    vias = defaultdict(lambda: defaultdict(list))
+    dbu = None
+    for line in shapes_file.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "dbu":
+            dbu = float(fields[1])
+        elif fields[0] == "missing":
+            fail(f"{database} has no net {fields[1]}")
+        elif fields[0] in ("shape", "via") and dbu:
+            box = tuple(int(value) / dbu for value in fields[3:7])
+            if fields[0] == "shape":
+                for place in bins_of(box):
+                    shapes[(fields[1], fields[2])][place].append(box)
+            else:
+                entry = box + (int(fields[7]),)
+                for place in bins_of(box):
+                    vias[(fields[1], fields[2])][place].append(entry)
+        else:
+            fail(f"unparsed line in {shapes_file}: {line}")
+    return SimpleNamespace(database=database, shapes=shapes, vias=vias)
 
 
 def bins_of(box):
@@ -201,35 +215,12 @@ def bins_of(box):
             yield x, y
 
 
-# Shapes and vias by net and layer, in bins of SEARCH_UM
-shapes = defaultdict(lambda: defaultdict(list))
-vias = defaultdict(lambda: defaultdict(list))
-dbu = None
-for line in shapes_file.read_text().splitlines():
-    fields = line.split("\t")
-    if fields[0] == "dbu":
-        dbu = float(fields[1])
-    elif fields[0] == "missing":
-        fail(f"{database} has no net {fields[1]}")
-    elif fields[0] in ("shape", "via") and dbu:
-        box = tuple(int(value) / dbu for value in fields[3:7])
-        if fields[0] == "shape":
-            for place in bins_of(box):
-                shapes[(fields[1], fields[2])][place].append(box)
-        else:
-            entry = box + (int(fields[7]),)
-            for place in bins_of(box):
-                vias[(fields[1], fields[2])][place].append(entry)
-    else:
-        fail(f"unparsed line in {shapes_file}: {line}")
-
-
-def width_at(net, layer, x, y):
+def width_at(grid, net, layer, x, y):
     """Narrow side of the widest supply shape under a point, else of the
     nearest one within NEAR_UM, else None"""
     best = None
     nearest = None
-    for box in shapes[(net, layer)].get((int(x // SEARCH_UM), int(y // SEARCH_UM)), []):
+    for box in grid.shapes[(net, layer)].get((int(x // SEARCH_UM), int(y // SEARCH_UM)), []):
         width = min(box[2] - box[0], box[3] - box[1])
         distance = math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
         if distance == 0:
@@ -241,13 +232,13 @@ def width_at(net, layer, x, y):
     return best
 
 
-def via_at(net, layer, x, y):
+def via_at(grid, net, layer, x, y):
     """The via of that cut layer whose centre is nearest to a point"""
     best = None
     column, row = int(x // SEARCH_UM), int(y // SEARCH_UM)
     for step_x in (-1, 0, 1):
         for step_y in (-1, 0, 1):
-            for entry in vias[(net, layer)].get((column + step_x, row + step_y), []):
+            for entry in grid.vias[(net, layer)].get((column + step_x, row + step_y), []):
                 distance = math.hypot((entry[0] + entry[2]) / 2 - x, (entry[1] + entry[3]) / 2 - y)
                 if best is None or distance < best[0]:
                     best = (distance, entry)
@@ -290,74 +281,55 @@ def number(path, line, text):
 # between two points that share neither x nor y join a cell pin to its rail
 # node, carry that cell's current only and are no wire, so they are counted
 # and not judged.
-worst = {}
-density_map = defaultdict(float)
-via_current = defaultdict(float)
-via_location = {}
-counts = defaultdict(int)
-for net in NETS:
-    path = ir_folder / f"{net}.current.csv"
-    for line, row in read_table(path, SEGMENT_COLUMNS):
-        layer_0, layer_1 = row[0].strip(), row[3].strip()
-        x0, y0, x1, y1 = (number(path, line, row[index]) for index in (1, 2, 4, 5))
-        amperes = abs(number(path, line, row[6])) * SCALE
-        middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
-        if layer_0 == layer_1:
-            if layer_0 not in limits or kinds.get(layer_0) != "ROUTING":
-                fail(f"line {line} of {path} is on {layer_0}, which has no current limit in {tech_lef}")
-            if (x0 != x1 and y0 != y1) or (x0 == x1 and y0 == y1):
-                counts["pin links"] += 1
-                continue
-            width = width_at(net, layer_0, middle_x, middle_y)
-            if width is None:
-                counts["wire segments at minimum width"] += 1
-                width = widths[layer_0]
-            counts["wire segments"] += 1
-            layer = layer_0
-            value = amperes * 1000 / width
-            place = (middle_x, middle_y, f"{width:.2f} um wide")
-        else:
-            pair = tuple(sorted((layer_0, layer_1), key=lambda name: routing.index(name) if name in routing else -1))
-            layer = cut_between.get(pair)
-            if layer is None or layer not in limits:
-                fail(f"line {line} of {path} joins {layer_0} and {layer_1}, which no judged cut layer joins")
-            via = via_at(net, layer, middle_x, middle_y)
-            if via is None:
-                fail(f"line {line} of {path}: no {layer} via of {net} within {SEARCH_UM:.0f} um of ({middle_x:.2f}, {middle_y:.2f})")
-            counts["via segments"] += 1
-            via_current[(net, layer, via)] += amperes
-            via_location[(net, layer, via)] = ((via[0] + via[2]) / 2, (via[1] + via[3]) / 2)
-            continue
-        mark(density_map, middle_x, middle_y, value / (limits[layer] * DENSITY_SHARE))
-        if layer not in worst or value > worst[layer][0]:
-            worst[layer] = (value, net, place)
+def densities(ir_folder, grid, technology, counts):
+    """Each judged wire segment in mA/um and each via in mA a cut, at SCALE
+    times the power of the ir run: (layer, value, net, x, y, note, span),
+    with x and y at its middle and span its two ends"""
+    kinds, limits, widths = technology.kinds, technology.limits, technology.widths
+    items = []
+    via_current = defaultdict(float)
+    via_location = {}
+    for net in NETS:
+        path = ir_folder / f"{net}.current.csv"
+        for line, row in read_table(path, SEGMENT_COLUMNS):
+            layer_0, layer_1 = row[0].strip(), row[3].strip()
+            x0, y0, x1, y1 = (number(path, line, row[index]) for index in (1, 2, 4, 5))
+            amperes = abs(number(path, line, row[6])) * SCALE
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            if layer_0 == layer_1:
+                if layer_0 not in limits or kinds.get(layer_0) != "ROUTING":
+                    fail(f"line {line} of {path} is on {layer_0}, which has no current limit in {technology.lef}")
+                if (x0 != x1 and y0 != y1) or (x0 == x1 and y0 == y1):
+                    counts["pin links"] += 1
+                    continue
+                width = width_at(grid, net, layer_0, middle_x, middle_y)
+                if width is None:
+                    counts["wire segments at minimum width"] += 1
+                    width = widths[layer_0]
+                counts["wire segments"] += 1
+                items.append((layer_0, amperes * 1000 / width, net, middle_x, middle_y, f"{width:.2f} um wide",
+                              (x0, y0, x1, y1)))
+            else:
+                pair = tuple(sorted((layer_0, layer_1), key=lambda name: technology.routing.index(name) if name in technology.routing else -1))
+                layer = technology.cut_between.get(pair)
+                if layer is None or layer not in limits:
+                    fail(f"line {line} of {path} joins {layer_0} and {layer_1}, which no judged cut layer joins")
+                via = via_at(grid, net, layer, middle_x, middle_y)
+                if via is None:
+                    fail(f"line {line} of {path}: no {layer} via of {net} within {SEARCH_UM:.0f} um of ({middle_x:.2f}, {middle_y:.2f})")
+                counts["via segments"] += 1
+                via_current[(net, layer, via)] += amperes
+                via_location[(net, layer, via)] = ((via[0] + via[2]) / 2, (via[1] + via[3]) / 2)
 
-for (net, layer, via), amperes in via_current.items():
-    cuts = max(via[4], 1)
-    value = amperes * 1000 / cuts
-    x, y = via_location[(net, layer, via)]
-    mark(density_map, x, y, value / (limits[layer] * DENSITY_SHARE))
-    if layer not in worst or value > worst[layer][0]:
-        worst[layer] = (value, net, (x, y, f"{cuts} cut" + ("s" if cuts > 1 else "")))
+    for (net, layer, via), amperes in via_current.items():
+        cuts = max(via[4], 1)
+        x, y = via_location[(net, layer, via)]
+        items.append((layer, amperes * 1000 / cuts, net, x, y, f"{cuts} cut" + ("s" if cuts > 1 else ""), (x, y, x, y)))
 
-if not counts["wire segments"] or not counts["via segments"]:
-    fail(f"no wire or via segments read from {ir_folder}")
-print(f"IR files  {ir_folder}")
-print(f"Database  {database}")
-print(f"Segments  {counts['wire segments']} wire ({counts['wire segments at minimum width']} at the layer's "
-      f"minimum width), {counts['via segments']} via, {counts['pin links']} cell pin links not judged")
-print(f"Currents  x{SCALE} against {DENSITY_SHARE:.0%} of DCCURRENTDENSITY in {tech_lef.name}")
-print(f"{'layer':10} {'worst':>10} {'limit':>10} {'unit':8} {'ratio':>6}  location")
-for layer in layers:
-    if layer not in worst:
-        continue
-    value, net, (x, y, note) = worst[layer]
-    unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
-    limit = limits[layer] * DENSITY_SHARE
-    print(f"{layer:10} {value:10.4f} {limit:10.4f} {unit:8} {value / limit:6.2f}  {net} ({x:.2f}, {y:.2f}) um, {note}")
-for layer in layers:
-    if layer in worst and worst[layer][0] > limits[layer] * DENSITY_SHARE:
-        miss(f"current density on {layer}: {worst[layer][0]:.4f} at {SCALE} times peak, limit {limits[layer] * DENSITY_SHARE:.4f}")
+    if not counts["wire segments"] or not counts["via segments"]:
+        fail(f"no wire or via segments read from {ir_folder}")
+    return items
+
 
 # ------------------------------------------------------------------------------
 # Static drop
@@ -365,34 +337,26 @@ for layer in layers:
 
 # The voltage file holds each cell supply pin. VSS rises above 0 V, and VDD
 # falls below the supply.
-drop_limit = supply * DROP_SHARE * 1000
-drop_map = defaultdict(float)
-print(f"Drop      x{SCALE} against {DROP_SHARE:.0%} of {supply} V, the typical corner of signoff's power check")
-for net in NETS:
+def drops(ir_folder, net, supply):
+    """Each cell supply pin of a net with its drop in mV at SCALE times the
+    power of the ir run: (drop, pin, x, y)"""
     path = ir_folder / f"{net}.voltage.csv"
-    highest = None
-    pins = 0
+    pins = []
     for line, row in read_table(path, PIN_COLUMNS):
         volts = number(path, line, row[5])
         x, y = number(path, line, row[3]), number(path, line, row[4])
         drop = (volts if net == "VSS" else supply - volts) * 1000 * SCALE
-        pins += 1
-        mark(drop_map, x, y, drop / drop_limit)
-        if highest is None or drop > highest[0]:
-            highest = (drop, f"{row[0]}/{row[1]}", x, y)
-    if highest is None:
+        pins.append((drop, f"{row[0]}/{row[1]}", x, y))
+    if not pins:
         fail(f"{path} holds no pin")
-    drop, pin, x, y = highest
-    print(f"{net:10} {drop:8.2f} mV of {drop_limit:.1f} mV at {pin} ({x:.2f}, {y:.2f}) um, {pins} pins")
-    if drop > drop_limit:
-        miss(f"static drop on {net}: {drop:.2f} mV at {SCALE} times peak, limit {drop_limit:.1f} mV")
+    return pins
+
 
 # ------------------------------------------------------------------------------
 # Maps
 # ------------------------------------------------------------------------------
 
-
-def write_map(name, values, title):
+def write_map(out, name, values, title):
     """CSV of each bin and a PNG, blue at 0 to yellow at the limit, then to
     red at the worst bin above it"""
     with open(out / f"{name}.csv", "w") as handle:
@@ -423,11 +387,99 @@ def write_map(name, values, title):
     (out / f"{name}.png").write_bytes(png)
 
 
-write_map("current_density", density_map, f"current density at {SCALE} times peak over {DENSITY_SHARE:.0%} of the DC limit")
-write_map("drop", drop_map, f"static drop at {SCALE} times peak over {DROP_SHARE:.0%} of {supply} V")
-print(f"Maps      {out}/current_density.png, drop.png and their csv files")
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
 
-if failures:
-    print(f"IR SCALED FAIL: {len(failures)} limits exceeded")
-    sys.exit(1)
-print("IR SCALED PASS")
+def check(arguments):
+    failures = []
+
+    def miss(message):
+        failures.append(message)
+        print(f"FAIL {message}")
+
+    ir_folder = Path(arguments.ir)
+    database = Path(arguments.db) if arguments.db else ir_folder.parent / "layout/final.odb"
+    out = Path(arguments.out)
+    platform, tech_lef, typical_liberty = platform_files()
+    require_inputs(ir_folder, [database, tech_lef, typical_liberty])
+
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    supply = read_supply(typical_liberty)
+    technology = read_technology(tech_lef)
+    layers, kinds, limits = technology.layers, technology.kinds, technology.limits
+    grid = read_grid(database, out, tech_lef, platform)
+
+    # Current density
+    worst = {}
+    density_map = defaultdict(float)
+    counts = defaultdict(int)
+    for layer, value, net, x, y, note, _ in densities(ir_folder, grid, technology, counts):
+        mark(density_map, x, y, value / (limits[layer] * DENSITY_SHARE))
+        if layer not in worst or value > worst[layer][0]:
+            worst[layer] = (value, net, (x, y, note))
+
+    print(f"IR files  {ir_folder}")
+    print(f"Database  {database}")
+    print(f"Segments  {counts['wire segments']} wire ({counts['wire segments at minimum width']} at the layer's "
+          f"minimum width), {counts['via segments']} via, {counts['pin links']} cell pin links not judged")
+    print(f"Currents  x{SCALE} against {DENSITY_SHARE:.0%} of DCCURRENTDENSITY in {tech_lef.name}")
+    print(f"{'layer':10} {'worst':>10} {'limit':>10} {'unit':8} {'ratio':>6}  location")
+    for layer in layers:
+        if layer not in worst:
+            continue
+        value, net, (x, y, note) = worst[layer]
+        unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
+        limit = limits[layer] * DENSITY_SHARE
+        print(f"{layer:10} {value:10.4f} {limit:10.4f} {unit:8} {value / limit:6.2f}  {net} ({x:.2f}, {y:.2f}) um, {note}")
+    for layer in layers:
+        if layer in worst and worst[layer][0] > limits[layer] * DENSITY_SHARE:
+            miss(f"current density on {layer}: {worst[layer][0]:.4f} at {SCALE} times peak, limit {limits[layer] * DENSITY_SHARE:.4f}")
+
+    # Static drop
+    drop_limit = supply * DROP_SHARE * 1000
+    drop_map = defaultdict(float)
+    print(f"Drop      x{SCALE} against {DROP_SHARE:.0%} of {supply} V, the typical corner of signoff's power check")
+    for net in NETS:
+        highest = None
+        pins = drops(ir_folder, net, supply)
+        for drop, pin, x, y in pins:
+            mark(drop_map, x, y, drop / drop_limit)
+            if highest is None or drop > highest[0]:
+                highest = (drop, pin, x, y)
+        drop, pin, x, y = highest
+        print(f"{net:10} {drop:8.2f} mV of {drop_limit:.1f} mV at {pin} ({x:.2f}, {y:.2f}) um, {len(pins)} pins")
+        if drop > drop_limit:
+            miss(f"static drop on {net}: {drop:.2f} mV at {SCALE} times peak, limit {drop_limit:.1f} mV")
+
+    # Maps
+    write_map(out, "current_density", density_map, f"current density at {SCALE} times peak over {DENSITY_SHARE:.0%} of the DC limit")
+    write_map(out, "drop", drop_map, f"static drop at {SCALE} times peak over {DROP_SHARE:.0%} of {supply} V")
+    print(f"Maps      {out}/current_density.png, drop.png and their csv files")
+
+    if failures:
+        print(f"IR SCALED FAIL: {len(failures)} limits exceeded")
+        return 1
+    print("IR SCALED PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--ir", default=str(ROOT / "build/signoff/echo_canceller/ir"),
+                        help="folder with NET.current.csv and NET.voltage.csv")
+    parser.add_argument("--db", default=None,
+                        help="the database the csv files were made from (.odb, or .def over the platform LEFs); "
+                             "by default the layout beside the ir folder in signoff's output")
+    parser.add_argument("--out", default=str(ROOT / "build/checks/ir_scaled"))
+    try:
+        return check(parser.parse_args())
+    except Unusable as error:
+        print(f"IR SCALED FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
