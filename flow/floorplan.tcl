@@ -197,12 +197,13 @@ foreach inst $srams {
 # Each bus is spread at a fixed pitch, centred on the edge segment that faces
 # its logic: reference over the spine, receive beside lane band 1, output
 # beside lane band 3, and clock, test and scan along the south edge.
+
+# Names in bit order within each pattern. Sorting the port handles
+# themselves put the bus bits out of order along the edges (run 13).
 proc pin_names { patterns } {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
   }
   return $names
 }
