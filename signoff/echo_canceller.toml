@@ -131,3 +131,16 @@ scheme = "qualified"
 from   = ["u_mbist.aborted", "u_mbist.port_fail", "u_mbist.bank_fail"]
 to     = ["u_tap.aborted", "u_tap.port_fail", "u_tap.bank_fail"]
 reason = "run status held static while the acknowledge is high, and copied in tck only on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power is averaged over the workload's last 40 sample periods, in which every
+# lane of all four channels sweeps over a full history. That is the
+# specification's peak case of all four channels adapting both stages at full
+# step on full-scale, uncorrelated data. The bench prints both ends of the window.
+[power]
+workload = "test=workload"
+from_ns  = "adapt_start_ns"
+to_ns    = "adapt_end_ns"

@@ -17,6 +17,8 @@ module echo_canceller_tb;
 
   localparam int ANSWER_BOUND     = 2048;
   localparam int LATENCY          = 4;
+  localparam int SAMPLE_PERIOD    = 256;
+  localparam int TAPS             = 256;
   localparam int BIST_START_LIMIT = 48;
   localparam int BIST_MIN_CYCLES  = 5120;
   localparam int BIST_MAX_CYCLES  = 5376;
@@ -190,6 +192,11 @@ module echo_canceller_tb;
   int   measure_first;
   int   measure_last;
   int   measure_count;
+  int   accepted_count;
+  int   accepted_last;
+  int   channel_accepted [4];
+  real  adapt_start_ns;
+  real  adapt_end_ns;
 
   // BIST monitor
   bist_state_t bist_state;
@@ -548,6 +555,12 @@ module echo_canceller_tb;
       else
         $display("FIGURE cycles_per_sample %0.3f",
                  real'(measure_last - measure_first) / real'(measure_count - 1));
+
+      // Window of sign-off's power average
+      if (adapt_start_ns == 0.0) fail($sformatf("run ended before sample %0d of every channel", TAPS));
+      if (adapt_end_ns <= adapt_start_ns) fail("run ended within a sample period of its last receive sample");
+      $display("FIGURE adapt_start_ns %0.3f", adapt_start_ns);
+      $display("FIGURE adapt_end_ns %0.3f", adapt_end_ns);
     end
     if (errors == 0) begin
       $display("INFO test %s finished after %0d cycles", test_name, edge_count);
@@ -579,6 +592,11 @@ module echo_canceller_tb;
     measure_first = 0;
     measure_last = 0;
     measure_count = 0;
+    accepted_count = 0;
+    accepted_last = 0;
+    for (int channel = 0; channel < 4; channel++) channel_accepted[channel] = 0;
+    adapt_start_ns = 0.0;
+    adapt_end_ns = 0.0;
     bist_state = BIST_OFF;
     bist_wait = 0;
     bist_low = 0;
@@ -609,6 +627,7 @@ module echo_canceller_tb;
 
     // Reset drops every sample in flight and must find no answer owed
     if (rst_n === 1'b0) begin
+      for (int channel = 0; channel < 4; channel++) channel_accepted[channel] = 0;
       if (pipe_head != pipe_tail) sample_issue = pipe_index[pipe_head % PIPE_DEPTH];
       pipe_head = pipe_tail;
       if (request_head != request_tail) begin
@@ -624,6 +643,19 @@ module echo_canceller_tb;
       pipe_index[pipe_tail % PIPE_DEPTH]   = sample_issue;
       pipe_tail = pipe_tail + 1;
       sample_issue = sample_issue + 1;
+      accepted_last = now;
+      accepted_count = accepted_count + 1;
+      channel_accepted[rx_channel] = channel_accepted[rx_channel] + 1;
+
+      // A channel's sweeps are fully fed from its sample m = 256 on, the first
+      // whose update of tap 255 has a reference (x[0], evicted by the last
+      // lane). Every workload sample is paired, so the power window opens on
+      // the edge that accepts the last channel's 257th sample, when only the
+      // last cycles of that channel's previous sweep lack one operand.
+      if (channel_accepted[rx_channel] == TAPS + 1
+          && channel_accepted[0] > TAPS && channel_accepted[1] > TAPS
+          && channel_accepted[2] > TAPS && channel_accepted[3] > TAPS)
+        adapt_start_ns = $realtime;
       if (optional_flag === 1'b1)
         $display("INFO cycle %0d: sample of channel %0d accepted before ref_ready fell", now, rx_channel);
     end else if (rx_valid === 1'b1 && optional_flag === 1'b1) begin
@@ -634,6 +666,10 @@ module echo_canceller_tb;
       request_edge[request_tail % REQUEST_DEPTH] = now;
       request_tail = request_tail + 1;
     end
+
+    // At the full rate the engine sweeps without a gap until one sample period
+    // after the last sample accepted
+    if (accepted_count > 0 && now == accepted_last + SAMPLE_PERIOD) adapt_end_ns = $realtime;
 
     // East port
     sample_due = (pipe_head != pipe_tail) && (pipe_due[pipe_head % PIPE_DEPTH] == now);

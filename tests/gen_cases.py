@@ -493,7 +493,10 @@ def workload():
     scenario.junk = False
     scenario.configure(16, range(4), 1, 0, 1, 0)
     start = 2 * PERIOD
-    periods = 264
+
+    # Every lane sweeps over a full history from sample 256 of a channel on,
+    # and sign-off's power window takes the 40 periods from there
+    periods = 256 + 40
     sources = [RandomSource(100 + channel) for channel in range(4)]
     scenario.stream(start, periods, sources, leads=(100, 100, 100, 100))
     scenario.flags(start + 2 * PERIOD - 16, measure=True)
