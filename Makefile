@@ -203,20 +203,26 @@ do-gds:
 # Hand-off views and pictures
 # ------------------------------------------------------------------------------
 
-# Liberty at each corner, each from a session with that corner alone, the
-# LEF abstract, netlist, SPEF per corner and the constraints
+# GDS, Liberty at each corner, each from a session with that corner alone,
+# the LEF abstract, the final netlist, SPEF per corner, a stand-alone SDC
+# for each mode, and the LVS source netlists. Each view is read back.
 handoff: $(STAMPS)/handoff
 
-$(eval $(call keyed,handoff,gds,flow/handoff.tcl $(COMMON),$(HANDOFF)/echo_canceller.lef))
+$(eval $(call keyed,handoff,gds,flow/handoff.tcl flow/handoff_lef_check.tcl flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/handoff_lvs.tcl $(COMMON),$(HANDOFF)/echo_canceller.lef))
 
 do-handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	export HANDOFF_CORNER=slow && $(call stage,handoff,7_1_handoff_slow)
-	export HANDOFF_CORNER=fast && $(call stage,handoff,7_2_handoff_fast)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/
 	cp $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef $(HANDOFF)/
-	cp constraints/echo_canceller.sdc $(HANDOFF)/
+	export HANDOFF_CORNER=slow && $(call stage,handoff,7_1_handoff_slow)
+	export HANDOFF_CORNER=fast && $(call stage,handoff,7_2_handoff_fast)
+	$(call stage,handoff_lef_check,7_4_handoff_lef_check)
+	for mode in $(MODES); do \
+	  export HANDOFF_SDC_MODE=$$mode && $(call stage,handoff_sdc,7_5_handoff_sdc_$$mode) && \
+	  $(call stage,handoff_sdc_check,7_6_handoff_sdc_check_$$mode) || exit 1; \
+	done
+	$(call stage,handoff_lvs,7_7_handoff_lvs)
 
 # Picture of the routed design
 image: $(STAMPS)/route-image
@@ -260,11 +266,14 @@ flow-ci:
 
 SIGNOFF_THREADS ?= 8
 
-# The own checks run whatever sign-off finds; the target fails if either does
+# The own checks run whatever sign-off finds, and the maps of drop and
+# current density then join the hand-off views. The target fails if any
+# of them does.
 signoff:
 	$(MAKE) gds handoff image
 	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	exit $$status
 
 clean-flow:

@@ -8,10 +8,14 @@ CLOCK_DB      ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_SPEF    ?= $(CHECK_RESULTS)/6_final_slow.spef
 FLOORPLAN_DB  ?= $(CHECK_RESULTS)/3_2_place_scan.odb
 IR_DIR        ?= build/signoff/echo_canceller/ir
+IR_MAPS_DIR   ?= $(CHECK_RESULTS)/handoff/ir_maps
+IR_MAPS_NOTE  ?= commit $(shell git describe --always --dirty)
+HANDOFF_VIEWS ?= $(CHECK_RESULTS)/handoff
 CHECKS        := build/checks
 
 .PHONY: checks check-model check-floorplan check-floorplan-bad check-scan-shift check-scan-shift-cut
-.PHONY: check-clock-tree check-clock-tree-late check-ir-scaled check-ir-scaled-bad
+.PHONY: check-clock-tree check-clock-tree-late check-clock-tree-sram-late check-ir-scaled check-ir-scaled-bad ir-maps ir-maps-missing
+.PHONY: check-lvs-netlists check-lvs-netlists-bad check-handoff-lef-bad check-handoff-sdc-bad
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -69,6 +73,17 @@ check-clock-tree-late:
 	grep -E "^(FAIL|Insertion)" $(CHECKS)/clock_tree_late.log; \
 	test $$status -ne 0 && grep -q "^FAIL insertion delay" $(CHECKS)/clock_tree_late.log
 
+# Passes only when SRAM clock pins made 1.0 ns late are seen to fail the lead
+# window on every pin
+check-clock-tree-sram-late:
+	@mkdir -p $(CHECKS)
+	status=0; CLOCK_DB=$(CLOCK_DB) CLOCK_MODES=func CLOCK_SDC=tests/cases/clock_tree_sram_late.sdc \
+	  CLOCK_OUT=$(CHECKS)/clock_tree_sram_late FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl \
+	  > $(CHECKS)/clock_tree_sram_late.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|Insertion|SRAM lead)" $(CHECKS)/clock_tree_sram_late.log; \
+	test $$status -ne 0 && grep -qE "^FAIL SRAM lead: ([0-9]+) of \1 pins" $(CHECKS)/clock_tree_sram_late.log
+
 # ------------------------------------------------------------------------------
 # Current density and static drop at 1.25 times peak power
 # ------------------------------------------------------------------------------
@@ -86,11 +101,72 @@ check-ir-scaled-bad:
 	  grep -q "^FAIL current density on TopVia1" $(CHECKS)/ir_scaled_bad.log && \
 	  grep -q "^FAIL static drop on VDD" $(CHECKS)/ir_scaled_bad.log
 
+# Maps of the same figures for the hand-off
+ir-maps:
+	python3 scripts/ir_maps.py $(IR_MAPS_DIR) --ir $(IR_DIR) --work $(CHECKS)/ir_maps --note "$(IR_MAPS_NOTE)"
+
+# Passes only when the maps refuse an ir output without the VSS rail's Metal1
+# segments, and draw nothing
+ir-maps-missing:
+	@mkdir -p $(CHECKS)
+	rm -rf $(CHECKS)/ir_maps_missing
+	status=0; python3 scripts/ir_maps.py $(CHECKS)/ir_maps_missing --ir tests/cases/ir_maps_missing \
+	  --db tests/cases/ir_bad/grid.def --work $(CHECKS)/ir_maps_missing_work > $(CHECKS)/ir_maps_missing.log || status=$$?; \
+	cat $(CHECKS)/ir_maps_missing.log; \
+	test $$status -eq 1 && grep -q "^IR MAPS FAIL: .*no Metal1 segment of VSS" $(CHECKS)/ir_maps_missing.log && \
+	  test ! -e $(CHECKS)/ir_maps_missing
+
+# ------------------------------------------------------------------------------
+# Hand-off: LVS source netlists, LEF abstract and constraints
+# ------------------------------------------------------------------------------
+
+# The form of the netlists only; the LVS itself is sign-off's
+check-lvs-netlists:
+	$${PYTHON_EXE:-python3} scripts/check_lvs_netlists.py --verilog $(HANDOFF_VIEWS)/echo_canceller_lvs.v \
+	  --spice $(HANDOFF_VIEWS)/echo_canceller_lvs.cdl --gds $(HANDOFF_VIEWS)/6_final.gds
+
+# Passes when a log holds every line of a faults file, comments and blank
+# lines left out. Arguments: faults file, log.
+define planted
+grep -v -e '^#' -e '^$$' $(1) | while read -r fault; do \
+	  grep -qF -- "$$fault" $(2) || { echo "planted fault not reported: $$fault"; exit 1; }; \
+	done
+endef
+
+# Passes only when every planted fault of tests/cases/lvs_bad is reported
+check-lvs-netlists-bad:
+	@mkdir -p $(CHECKS)
+	status=0; python3 scripts/check_lvs_netlists.py --verilog tests/cases/lvs_bad/echo_canceller_lvs.v \
+	  --spice tests/cases/lvs_bad/echo_canceller_lvs.cdl --labels tests/cases/lvs_bad/labels.txt \
+	  > $(CHECKS)/lvs_netlists_bad.log || status=$$?; \
+	cat $(CHECKS)/lvs_netlists_bad.log; \
+	test $$status -eq 1 && $(call planted,tests/cases/lvs_bad/faults.txt,$(CHECKS)/lvs_netlists_bad.log)
+
+# The read-backs run in make handoff. These pass only when every planted
+# fault of tests/cases/handoff_bad is reported.
+KIT_VIEWS := TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+             SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS= \
+             SLOW_LIB_FILES=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-handoff-lef-bad:
+	@mkdir -p $(CHECKS)
+	status=0; RESULTS_DIR=tests/cases/handoff_bad $(KIT_VIEWS) \
+	  openroad -exit -no_init -no_splash flow/handoff_lef_check.tcl > $(CHECKS)/handoff_lef_bad.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/handoff_lef_bad.log; \
+	test $$status -eq 1 && $(call planted,tests/cases/handoff_bad/lef_faults.txt,$(CHECKS)/handoff_lef_bad.log)
+
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECKS)
+	status=0; RESULTS_DIR=tests/cases/handoff_bad HANDOFF_SDC_MODE=func SDC_FILE=constraints/echo_canceller.sdc \
+	  $(KIT_VIEWS) openroad -exit -no_init -no_splash flow/handoff_sdc_check.tcl > $(CHECKS)/handoff_sdc_bad.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/handoff_sdc_bad.log; \
+	test $$status -eq 1 && $(call planted,tests/cases/handoff_bad/sdc_faults.txt,$(CHECKS)/handoff_sdc_bad.log)
+
 # ------------------------------------------------------------------------------
 # Every own check after a full build
 # ------------------------------------------------------------------------------
 
-checks: check-model check-floorplan check-scan-shift check-clock-tree check-ir-scaled reset-xcheck
+checks: check-model check-floorplan check-scan-shift check-clock-tree check-ir-scaled reset-xcheck check-lvs-netlists
 
 # ------------------------------------------------------------------------------
 # The test command of the README

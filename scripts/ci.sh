@@ -109,6 +109,10 @@ step model            5 make check-model
 step reset_xcheck     5 make reset-xcheck
 step reset_xcheck_bad 5 make reset-xcheck-fault
 step ir_check_bad     5 make check-ir-scaled-bad
+step lvs_netlists_bad 5 make check-lvs-netlists-bad
+step handoff_lef_bad  5 make check-handoff-lef-bad
+step handoff_sdc_bad  5 make check-handoff-sdc-bad
+step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
 step function        30 verdict build/constraints/function.log "$CONFIG" -j "$THREADS" \
                         --only lock,design,bench,coverage,mutants --out build/signoff/echo_canceller.function
