@@ -11,14 +11,12 @@ check_supplies
 save_stage 6_final
 write_def $::env(RESULTS_DIR)/6_final.def
 
-# Netlist without fill, diodes' physical-only masters and other cells that
-# have no function
+# Netlist without fill. The antenna diodes stay, since the SPEF names their
+# pins and the Liberty has a view of them.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set type [$master getType]
-    if { [string match CORE_SPACER $type] || [string match CORE_ANTENNACELL $type] ||
-         [string match *fill* [$master getName]] } {
+    if { [string match CORE_SPACER [$master getType]] || [string match *fill* [$master getName]] } {
       lappend physical [$master getName]
     }
   }

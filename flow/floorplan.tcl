@@ -208,6 +208,7 @@ proc pin_names { patterns } {
   return $names
 }
 
+# Pins of 0.8 um stand inside the die with one end on its edge
 proc place_row { names edge centre pitch } {
   global width height
   set count [llength $names]
@@ -216,10 +217,10 @@ proc place_row { names edge centre pitch } {
   foreach name $names {
     set position [expr { $start + $index * $pitch }]
     switch $edge {
-      north { place_pin -pin_name $name -layer Metal2 -location [list $position $height] -pin_size {0.2 0.8} }
-      south { place_pin -pin_name $name -layer Metal2 -location [list $position 0] -pin_size {0.2 0.8} }
-      west  { place_pin -pin_name $name -layer Metal3 -location [list 0 $position] -pin_size {0.8 0.2} }
-      east  { place_pin -pin_name $name -layer Metal3 -location [list $width $position] -pin_size {0.8 0.2} }
+      north { place_pin -pin_name $name -layer Metal2 -location [list $position [expr { $height - 0.4 }]] -pin_size {0.2 0.8} }
+      south { place_pin -pin_name $name -layer Metal2 -location [list $position 0.4] -pin_size {0.2 0.8} }
+      west  { place_pin -pin_name $name -layer Metal3 -location [list 0.4 $position] -pin_size {0.8 0.2} }
+      east  { place_pin -pin_name $name -layer Metal3 -location [list [expr { $width - 0.4 }] $position] -pin_size {0.8 0.2} }
     }
     incr index
   }
@@ -235,7 +236,7 @@ place_row [pin_names {out_valid out_tag out_channel* out_i* out_q*}] east \
 
 # South: clock at the centre, controls and TAP beside it, one scan pair
 # under each eighth of the width for the clk chains, the tck chain at the TAP
-place_pin -pin_name clk -layer Metal2 -location [list $centre_x 0] -pin_size {0.2 0.8}
+place_pin -pin_name clk -layer Metal2 -location [list $centre_x 0.4] -pin_size {0.2 0.8}
 place_row [pin_names {rst_n test_mode scan_en}] south [expr { $centre_x - 40 * $pitch_x }] [expr { 20 * $pitch_x }]
 place_row [pin_names {tck trst_n tms tdi tdo tdo_en scan_in[8] scan_out[8]}] south \
   [expr { $centre_x + 100 * $pitch_x }] [expr { 20 * $pitch_x }]
