@@ -85,7 +85,7 @@ Verilator, Icarus Verilog and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file; `LANES` in `ec_pkg` |
 | `model/`, `tb/`, `tests/` | reference model, self-checking bench, generated bench inputs and own test inputs |
 | `constraints/` | one SDC for the modes `func`, `shift`, `capture`, `bist` |
