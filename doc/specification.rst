@@ -243,9 +243,11 @@ new word reaches the lane through a register.
 The estimate ``y[m+2]`` is thus complete one sample period before it is
 needed, even for the last of four channels whose samples arrive on
 consecutive cycles. The copies of ``w[0]``, ``a3[1]`` and ``a5[1]`` are saved
-at the end of sweep ``m-1``, which ends before ``d[m]`` arrives. The newest
-terms are formed from them in free cycles of the residual MAC within about 60
-cycles of ``d[m]``, before sweep ``m`` saves new copies. They therefore depend
+at the end of sweep ``m-1``. For the last of four channels whose samples
+arrive on consecutive cycles, that sweep ends 14 cycles after ``d[m]`` is
+accepted (the testbench's workload run). The newest terms are formed from the
+saved copies in free cycles of the residual MAC within about 60 cycles of
+``d[m]``, before sweep ``m`` saves new copies. They therefore depend
 only on the channel's own samples, never on other channels' load.
 
 4.2 Lane
