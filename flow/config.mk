@@ -204,9 +204,11 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 export MIN_CLOCK_ROUTING_LAYER = Metal4
 
 # Setup repair with routed wires, buffers allowed (run 06: the BIST enable
-# nets to the lane banks were left on 1.5 ns slews and missed by 0.77 ns)
+# nets to the lane banks were left on 1.5 ns slews and missed by 0.77 ns).
+# Run 14's repair was still gaining when its iterations ran out (-0.681 to
+# -0.128 ns over the func and capture passes).
 export GRT_SETUP_MARGIN     = 0.15
-export GRT_SETUP_ITERATIONS = 60
+export GRT_SETUP_ITERATIONS = 120
 
 # Global routing takes less of Metal2 and Metal3 than placement assumed
 export GRT_ADJUSTMENTS        = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
