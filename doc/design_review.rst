@@ -2,9 +2,9 @@
 .. design_review.rst : faults found in the plan and their fixes
 .. ===========================================================================
 
-=====================================
+========================================
 Okabena-EC Echo Canceller: Design Review
-=====================================
+========================================
 
 1 Scope
 =======
@@ -12,7 +12,9 @@ Okabena-EC Echo Canceller: Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each fault below was shown with a failing case and is fixed in the
 specification. The last column names the bench run (``+test=NAME``), the own
-check or the flow run that covers it. A second review of the plan added the cases of section 3.
+check or the flow run that covers it. A second review of the plan added the
+cases of section 3, and a review of the changes made during closure those of
+section 4.
 
 2 First review
 ==============
@@ -68,4 +70,38 @@ SR-4  serious  The newest-term product could use the wrong    Newest terms are f
                version of tap 0                               copy saved by sweep ``m-1``
 SR-5  serious  Other channels' load decided whether a         A reference leaves its queue on the edge that  violations
                reference was overwritten                      accepts its receive sample
+===== ======== ============================================== ============================================== ==============================
+
+4 Review of the closure changes
+===============================
+
+The outline was fixed as numbers, the SRAM lead window derived again from
+the SRAM paths' slack, the east output registers moved to their pins, the
+power window narrowed to the peak case, and the pins placed in bit order
+inside the die. The faults that their review showed are listed in the next
+table. Checks that found no fault were the outline and bank slots on the
+frozen core, the lead window's arithmetic, the 3.0 ns cap, east port setup
+with the registers at the edge, the power window's ends and the pin grid.
+
+===== ======== ============================================== ============================================== ==============================
+ID    Severity Failing case                                   Fix                                            Covered by
+===== ======== ============================================== ============================================== ==============================
+CR-1  major    Grid margins taken from run 13's whole-run     Margins taken again from the first run with    sign-off power and ir, own IR
+               average, which holds half-filled histories,    the peak window, and listed open until then    check, release run
+               so 1.25 times it is under 1.25 times peak
+CR-2  minor    Bank straps sized for 8.2 mW, while a tap      Basis corrected to 9.1 mW at 1.25 times the    own IR check
+               bank draws 7.3 mW in the workload              workload; Metal5 share 0.33
+CR-3  minor    Lane 3 tap bank's B_CLK loses its one delay    None in the tree, which has no stage left to   own clock check, sign-off hold
+               stage and still leads by about 0.916 ns, under remove; a miss stands open with its figure
+               the window's 0.92 ns
+CR-4  minor    One port delay for both corners charges fast   Specification section 8 states it; setup at    sign-off output setup and hold
+               output hold with the slow offset, so hold      the east outputs keeps about 1.3 ns
+               repair adds delay cells at the east outputs
+CR-5  minor    Integration notes, README and pending list     Updated from the release run                   release run
+               still gave the 0.9 to 1.1 ns window and the
+               old pin placement
+CR-6  minor    README and specification named two freeze      One freeze point, the RTL of commit 04287a5    floorplan check
+               points
+CR-7  minor    The run that decided the register move had no  Run 14 recorded                                runs table
+               record
 ===== ======== ============================================== ============================================== ==============================

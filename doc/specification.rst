@@ -404,8 +404,13 @@ TAP outputs, falling edge       20 ns             4.78 ns less clock-to-Q
 =============================== ================= ======================================
 
 The requirements give no separate figure for ``ref_ready``, so the north budget
-applies to it. Every port has a register at its pin, so each budget is one
-register and a wire. Port drivers are sg13g2_buf_2 and loads 20 fF.
+applies to it. Every port has a register at its pin, and the east output
+registers stand on the row of their pins at the east core edge. Each budget is
+therefore one register, a short wire and the port buffer, with the delay cells
+that hold repair adds at the outputs. The flow times both corners in one
+session with one port delay, which charges the fast corner's output hold with
+the slow corner's offset, so it adds more delay there than sign-off needs.
+Port drivers are sg13g2_buf_2 and loads 20 fF.
 
 The chip clocks its neighbouring port registers at 3.0 ns. The block's port
 registers are placed on late branches of the tree, at 2.7 to 2.85 ns, and the
@@ -478,8 +483,9 @@ run the full core height under the chip's TopMetal2 straps at
 ``x = (i + 0.5) * W / 10`` for i = 0 to 9, with VDD at even i and VSS at odd
 i. They are the block's only supply pins. Metal5 straps cross every bank to
 reach its Metal4 VDD!, VDDARRAY! and VSS! pins and leave signal tracks between
-them. The straps over every bank are sized for the tap bank's load, 8.2 mW at
-1.25 times peak, so any bank can carry BIST.
+them. The straps over every bank carry a tap bank's load, 7.14 to 7.28 mW in
+the workload of run 13 and 9.1 mW at 1.25 times that, so any bank can carry
+BIST.
 
 The testbench's workload run is the peak case, in which all four channels
 adapt both stages at step code 0 on full-scale, uncorrelated data. On that
