@@ -27,14 +27,14 @@ ID    Severity Failing case                                   Fix               
 DR-01 serious  Four channels on cycles 0 to 3: channel 3's    Every sweep computes one sample ahead, and a   workload
                sweep ends near cycle 272, after its next      newest-term product adds the tap-0 term
                sample at 259
-DR-02 serious  Commit on port B made a sweep 66 to 67 cycles, The next sweep's commit runs during the         workload (cycles_per_sample)
-               so the backlog grew without bound              running sweep
+DR-02 serious  Commit on port B made a sweep 66 to 67         The next sweep's commit runs during the         workload (cycles_per_sample)
+               cycles, so the backlog grew without bound      running sweep
 DR-03 serious  The oldest basis term and the update operand   17 basis words kept per channel, and the last  workload, readback
                of tap 255 were lost                           lane's evicted word updates tap 255
 DR-04 serious  A setting's first sample depended on other     A setting travels with the next reference of   config
                channels' traffic                              its channel
-DR-05 serious  One ready for all channels deadlocked when one References never stall, two-entry queues      violations
-               channel's receive stream stopped               with overwrite and status bits
+DR-05 serious  One ready for all channels deadlocked when     References never stall, two-entry queues       violations
+               one channel's receive stream stopped           with overwrite and status bits
 DR-06 serious  A bulk clear after reset left a permanent      No bulk clear, reads masked by sample index    reset_core
                backlog                                        and enable state
 DR-07 serious  Read-back answers came back out of order       Four-entry queue answered in request order,    readback
