@@ -266,12 +266,16 @@ flow-ci:
 
 SIGNOFF_THREADS ?= 8
 
+# RECORD=1 writes the run's main figures to runs/signoff.csv instead of
+# comparing them, for a run after a change that is meant to move them
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+
 # The own checks run whatever sign-off finds, and the maps of drop and
 # current density then join the hand-off views. The target fails if any
 # of them does.
 signoff:
 	$(MAKE) gds handoff image
-	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) || status=$$?; \
+	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	exit $$status
