@@ -135,6 +135,25 @@ proc check_supplies { args } {
   }
 }
 
+# Signal nets over the kit's fanout limit of 8, which every repair must leave
+# none of. Clock nets are the tree's and are checked in their own stage.
+proc check_fanout { } {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set loads [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 }]
+    if { $loads > 8 } {
+      lappend over "[$net getName] ($loads)"
+    }
+  }
+  if { [llength $over] > 0 } {
+    flow_fail "[llength $over] signal nets drive more than 8 loads: [lrange $over 0 9]"
+  }
+  puts "Fanout check: [llength $over] signal nets over 8 loads"
+}
+
 # ------------------------------------------------------------------------------
 # Modes and timing summary
 # ------------------------------------------------------------------------------
@@ -182,6 +201,21 @@ proc repair_setup_modes { args } {
     repair_timing -setup {*}$args
   }
   use_mode func
+}
+
+# Electrical repair and port buffering see scan_en and test_mode free.
+# Every sign-off mode holds them constant, and the resizer leaves a net under
+# case analysis alone, which left scan_en driving all 8,894 scan flops
+# unbuffered (run 14). The mode's constraints are read again afterwards.
+proc free_test_controls { } {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc repair_design_free { args } {
+  free_test_controls
+  repair_design {*}$args
+  read_constraints
+  load_parasitics
 }
 
 # Hold is repaired with func last: a repair keeps setup only in the mode at

@@ -15,7 +15,7 @@ load_parasitics
 report_corners "before repair" func
 
 # Electrical repair leaves the clock nets alone
-repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+repair_design_free -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
   -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Setup first without new buffers, for the reason given in resize.tcl, then

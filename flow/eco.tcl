@@ -86,6 +86,7 @@ proc buffer_macro_inputs { master slew cell } {
 # would be sized without its wire (EST-0027) and can end over the limit
 # once routed (run 13: 9 capacitance misses at buffers that the ECO's
 # repair_design added). A miss at an input is charged to the net's driver.
+# The test controls are left free, as in the earlier repairs.
 proc larger_cell { master } {
   if { ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
     return ""
@@ -119,6 +120,7 @@ proc electrical_violators { } {
 }
 
 proc size_electrical_drivers { rounds } {
+  free_test_controls
   set sized 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     set drivers [dict create]
@@ -152,6 +154,8 @@ proc size_electrical_drivers { rounds } {
       break
     }
   }
+  read_constraints
+  load_parasitics
   return $sized
 }
 

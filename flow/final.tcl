@@ -7,6 +7,7 @@ load_stage 6_2_eco.odb
 set_routing
 global_connect
 check_supplies
+check_fanout
 
 save_stage 6_final
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -23,6 +23,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_dont_touch $east_nets
+
+# The timing-driven passes buffer the scan enable too
+free_test_controls
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
 unset_dont_touch $east_nets

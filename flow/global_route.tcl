@@ -33,7 +33,7 @@ report_corners "global route" func
 # buffers allowed, then hold. Each edit is legalized and its nets routed
 # again incrementally.
 global_route -start_incremental
-repair_design -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+repair_design_free -match_cell_footprint -slew_margin $::env(REPAIR_SLEW_MARGIN) \
   -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_setup_modes -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(GRT_SETUP_ITERATIONS) -skip_last_gasp \

@@ -7,15 +7,17 @@ load_stage 3_2_place_scan.odb
 set_routing
 use_parasitics placement
 
-# Every port that switches gets its own buffer at the pin.
+# Every port that switches gets its own buffer at the pin, the scan enable
+# and test mode too.
+free_test_controls
 buffer_ports
-
-repair_design -match_cell_footprint
+repair_design_free -match_cell_footprint
 
 set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tielo/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tiehi/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
+check_fanout
 
 global_connect
 estimate_parasitics -placement
