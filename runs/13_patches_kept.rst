@@ -2,9 +2,9 @@
 .. 13_patches_kept.rst : the ECO database written before extraction
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 13: ECO Database Written Before Extraction
-=============================================
+==============================================
 
 1 What was run
 ==============

@@ -17,19 +17,21 @@ standard-cell area without fill. In the commit column, the RTL is that of
 from run 11 on; the commit named is that of the flow stages from run 07 on,
 and of the RTL before. Each run has a record of its own.
 
-==== ========================= ========== ========== =========== ========= ========= ============ ========
-Run  Stage reached             WNS (ns)   TNS (ns)   Hold (ns)   Overflow  DRC       Area (um2)   Commit
-==== ========================= ========== ========== =========== ========= ========= ============ ========
-01   detailed placement        -2.334     -806.0     -0.626      0         not run   1,137,997    d428f73
-02   detailed placement (r4)   -0.116     -0.374     -0.634      not run   not run   1,079,592    25c3d46
-03   detailed placement        +0.040     0          -0.659      not run   not run   1,219,614    25c3d46
-05   global route              -0.883     -144.9     -0.202      0         not run   not measured 25c3d46
-06   ECO after detailed route  -0.907     -12.1      +0.033      0         0 router not measured 25c3d46
-07   signoff run on run 06     -1.436     -38.1      +0.029      0         0         1,411,100    cbdb46b
-08   clock tree (abandoned)    -0.562     -7.9       -0.042      not run   not run   not measured trial
-09   GDS, whole signoff run    -0.463     -2.854     +0.032      0         0         1,414,850    96c3be9
-10   make signoff, clean build -0.750     -9.888     +0.041      0         0         1,409,985    b509f61
-11   ECO, signoff (stopped)    -0.095     -0.095     +0.017      0         0 router not measured cdf95fe
-12   make signoff, signoff run -0.137     -0.137     +0.031      0         6 (M2.b)  1,410,718    f2eed57
-13   make signoff, signoff run -0.137     -0.137     +0.031      0         0         1,410,718    6a8195c
-==== ========================= ========== ========== =========== ========= ========= ============ ========
+=== ========================= ======== ======== ========= ======== ========== ============= =======
+Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2)    Commit
+=== ========================= ======== ======== ========= ======== ========== ============= =======
+01  detailed placement        -2.334   -806.0   -0.626    0        not run    1,137,997     d428f73
+02  detailed placement (r4)   -0.116   -0.374   -0.634    not run  not run    1,079,592     25c3d46
+03  detailed placement        +0.040   0        -0.659    not run  not run    1,219,614     25c3d46
+05  global route              -0.883   -144.9   -0.202    0        not run    not measured  25c3d46
+06  ECO after detailed route  -0.907   -12.1    +0.033    0        0 router   not measured  25c3d46
+07  signoff run on run 06     -1.436   -38.1    +0.029    0        0          1,411,100     cbdb46b
+08  clock tree (abandoned)    -0.562   -7.9     -0.042    not run  not run    not measured  trial
+09  GDS, whole signoff run    -0.463   -2.854   +0.032    0        0          1,414,850     96c3be9
+10  make signoff, clean build -0.750   -9.888   +0.041    0        0          1,409,985     b509f61
+11  ECO, signoff (stopped)    -0.095   -0.095   +0.017    0        0 router   not measured  cdf95fe
+12  make signoff, signoff run -0.137   -0.137   +0.031    0        6 (M2.b)   1,410,718     f2eed57
+13  make signoff, signoff run -0.137   -0.137   +0.031    0        0          1,410,718     6a8195c
+14  global route (stopped)    -0.250   -2.408   +0.049    not run  not run    not measured  3c22055
+15  global route (stopped)    -0.101   -1.682   +0.051    not run  not run    not measured  091371d
+=== ========================= ======== ======== ========= ======== ========== ============= =======
