@@ -2,9 +2,9 @@
 # pin_table.tcl: outline, pin and supply tap tables
 # ==============================================================================
 
-# PIN_DB names the database. A bus is printed as runs of bits in index order
-# at one pitch, so a bus whose bits are out of order along its edge takes
-# several rows.
+# PIN_DB names the database. A pin belongs to the edge that one of its ends
+# lies on. A bus is printed as runs of bits in index order at one pitch, so
+# a bus whose bits are out of order along its edge takes several rows.
 
 proc stop { message } {
   puts stderr "PIN TABLE FAIL: $message"
@@ -99,20 +99,20 @@ foreach bterm [$block getBTerms] {
   set box [lindex $boxes 0]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { $y == [$die yMax] } {
+  if { [$box yMax] == [$die yMax] } {
     set edge N
     set position $x
-  } elseif { $x == [$die xMin] } {
+  } elseif { [$box xMin] == [$die xMin] } {
     set edge W
     set position $y
-  } elseif { $x == [$die xMax] } {
+  } elseif { [$box xMax] == [$die xMax] } {
     set edge E
     set position $y
-  } elseif { $y == [$die yMin] } {
+  } elseif { [$box yMin] == [$die yMin] } {
     set edge S
     set position $x
   } else {
-    stop "$name is not centred on an edge of the die"
+    stop "$name does not reach an edge of the die"
   }
   if { [regexp {^(.*)\[([0-9]+)\]$} $name -> base bit] } {
     lappend pins [list $base $bit $edge [[$box getTechLayer] getName] $position $x $y]
