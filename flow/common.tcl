@@ -137,13 +137,21 @@ proc check_supplies { args } {
 
 # Signal nets over the kit's fanout limit of 8, which every repair must leave
 # none of. Clock nets are the tree's and are checked in their own stage.
+# Antenna diodes are not counted: they have no timing arc, and the routed
+# check of run 16, which counted them, warned of 11 nets.
 proc check_fanout { } {
   set over {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
       continue
     }
-    set loads [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 }]
+    set pins 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_DIODE) } {
+        incr pins
+      }
+    }
+    set loads [expr { $pins + [llength [$net getBTerms]] - 1 }]
     if { $loads > 8 } {
       lappend over "[$net getName] ($loads)"
     }

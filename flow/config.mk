@@ -248,17 +248,22 @@ export ECO_SRAM_BUFFER = sg13g2_buf_4
 # The ECO runs two rounds, each on the extraction of the one before: setup
 # with a margin, hold, then slew and capacitance by sizing drivers, and the
 # antennas of the nets that it routes again (run 06: two nets that the ECO
-# rerouted broke the antenna rule at sign-off). It adds no buffer for slew
-# or capacitance: run 10's second round of repair_design went from -0.736 ns
-# to -3.125 ns, because the buffers that it adds are sized without wires
-# (EST-0027) and then drive routed wires of a millimetre. The margin covers
-# the difference between the flow's extraction and sign-off's (run 13:
-# -0.095 ns in the flow, -0.137 ns at sign-off).
+# rerouted broke the antenna rule at sign-off). It runs no repair_design:
+# run 10's second round of it went from -0.736 ns to -3.125 ns, because the
+# buffers that it adds are sized without wires (EST-0027) and then drive
+# routed wires of a millimetre. Only a driver that has no larger cell gets a
+# buffer, the strong ECO_DRIVER_BUFFER beside its output pin, which drives
+# the whole routed wire. The setup margin covers the difference between the
+# flow's extraction and sign-off's (run 13: -0.095 ns in the flow, -0.137 ns
+# at sign-off); the electrical margin is the share of each slew and
+# capacitance limit that the sizing keeps in hand.
 export ECO_REPAIR_SETUP     = 1
 export ECO_SETUP_MARGIN     = 0.10
 export ECO_SETUP_ITERATIONS = 60
 export ECO_REPAIR_HOLD      = 1
 export ECO_SIZING_ROUNDS    = 3
+export ECO_ELECTRICAL_MARGIN = 0.10
+export ECO_DRIVER_BUFFER    = sg13g2_buf_8
 export ECO_ANTENNA_ROUNDS   = 3
 export ECO_ROUTE_ATTEMPTS   = 4
 

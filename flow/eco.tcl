@@ -106,25 +106,67 @@ proc larger_cell { master } {
   return $best
 }
 
-proc electrical_violators { } {
+# Pins whose slew or capacitance slack is under the margin's share of their
+# limit. Sign-off read place26744/X at 0.33 pF against 0.30 pF in run 16,
+# where the ECO had left it unsized, which it does only to a pin that its
+# own timing passes; so the ECO works to a margin below the limit.
+proc electrical_violators { margin } {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 10000 -no_line_splits
+  report_check_types -max_slew -max_capacitance -max_count 20000 -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
   set pins {}
+  set parsed 0
   foreach line [split $text "\n"] {
-    if { [regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name] } {
-      lappend pins $name
+    if { [regexp {^\s*(\S+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack] } {
+      incr parsed
+      if { $slack < $margin * $limit } {
+        lappend pins $name
+      }
     }
+  }
+  if { $parsed == 0 } {
+    utl::error FLW 51 "no slew or capacitance check lines were read"
   }
   return [lsort -unique $pins]
 }
 
+# A driver that has no larger cell (a one-size gate, an SRAM output or the
+# largest buffer) gets a buffer at its output that takes over its loads, so
+# that it drives only the short wire to the buffer (run 16: a221oi_1 and
+# nand3_1 drivers of long wires at up to 3.15 ns against 2.51 ns, and an
+# SRAM data output at 0.07 pF against 0.06 pF). The buffer and both nets
+# are rerouted and extracted with the round.
+proc buffer_driver { driver cell name } {
+  set net [get_nets -of_objects $driver]
+  if { [llength [get_ports -quiet -of_objects $net]] > 0 } {
+    puts "ECO buffering: [get_full_name $driver] drives a port and is left"
+    return 0
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  insert_buffer -net [get_full_name $net] -load_pins $loads -buffer_cell $cell \
+    -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_net
+  return 1
+}
+
+# Buffers go in before any cell of the round is resized, and each round
+# starts from freshly loaded parasitics: insert_buffer after replace_cell in
+# one pass stopped with EST-0104 (inconsistent parasitics state) in a trial
+# on the placed database.
 proc size_electrical_drivers { rounds } {
   free_test_controls
   set sized 0
   for { set round 1 } { $round <= $rounds } { incr round } {
+    if { $round > 1 } {
+      load_parasitics
+    }
     set drivers [dict create]
-    foreach name [electrical_violators] {
+    foreach name [electrical_violators $::env(ECO_ELECTRICAL_MARGIN)] {
       set pin [get_pins -quiet $name]
       if { $pin eq "" } {
         continue
@@ -132,25 +174,37 @@ proc size_electrical_drivers { rounds } {
       if { [get_property $pin direction] ne "output" } {
         set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       }
+      # Keyed by pin: an SRAM drives many nets
       foreach driver $pin {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] $cell
+        dict set drivers [get_full_name $driver] [list [get_cells -of_objects $driver] $driver]
       }
     }
-    set changed 0
-    dict for { name cell } $drivers {
+    set resize [dict create]
+    set buffered 0
+    dict for { pin_name entry } $drivers {
+      lassign $entry cell driver
+      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      set larger [larger_cell $master]
-      if { $larger eq "" } {
-        puts "ECO sizing: $name ($master) has no larger cell"
+      set is_block [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+      set larger [expr { $is_block ? "" : [larger_cell $master] }]
+      if { $larger ne "" } {
+        dict set resize $name $larger
         continue
       }
-      replace_cell $name $larger
-      incr changed
+      incr ::eco_driver_buffers
+      set buffer_name eco$::env(ECO_ROUND)_driver_$::eco_driver_buffers
+      if { [buffer_driver $driver $::env(ECO_DRIVER_BUFFER) $buffer_name] } {
+        puts "ECO buffering: $pin_name ($master) has no larger cell, buffered by $buffer_name"
+        incr buffered
+      }
     }
-    puts "ECO sizing round $round: [dict size $drivers] drivers over a limit, $changed resized"
-    incr sized $changed
-    if { $changed == 0 } {
+    dict for { name larger } $resize {
+      replace_cell $name $larger
+    }
+    set changed [dict size $resize]
+    puts "ECO sizing round $round: [dict size $drivers] driver pins within the margin, $changed cells resized, $buffered pins buffered"
+    incr sized [expr { $changed + $buffered }]
+    if { $changed + $buffered == 0 } {
       break
     }
   }
@@ -158,6 +212,7 @@ proc size_electrical_drivers { rounds } {
   load_parasitics
   return $sized
 }
+set ::eco_driver_buffers 0
 
 # Register clock pins whose slew at the slow corner is over the limit get
 # one stage in front of them, at their centroid, so that the long leaf wire
