@@ -191,6 +191,13 @@ proc size_electrical_drivers { rounds } {
         dict set resize $name $larger
         continue
       }
+      # The driver's net keeps its extracted wire until the round reroutes
+      # it, so a pin that is buffered once is left in the later passes
+      # (run 18 put three buffers in a row on five pins)
+      if { [dict exists $::eco_buffered_pins $pin_name] } {
+        continue
+      }
+      dict set ::eco_buffered_pins $pin_name 1
       incr ::eco_driver_buffers
       set buffer_name eco$::env(ECO_ROUND)_driver_$::eco_driver_buffers
       if { [buffer_driver $driver $::env(ECO_DRIVER_BUFFER) $buffer_name] } {
@@ -213,6 +220,7 @@ proc size_electrical_drivers { rounds } {
   return $sized
 }
 set ::eco_driver_buffers 0
+set ::eco_buffered_pins [dict create]
 
 # Register clock pins whose slew at the slow corner is over the limit get
 # one stage in front of them, at their centroid, so that the long leaf wire
