@@ -297,11 +297,17 @@ proc trim_port_stages { port_pins low high cells } {
 # their clock pins, where the paths they launch and the hold checks at their
 # inputs have room for it, and the arrival stays under the ceiling. The
 # stage is the cell from the list whose delay, measured on the first
-# register, covers the worst miss of its group.
+# register, covers the worst miss of its group, and no larger than keeps
+# the group under the ceiling. Port registers keep their own window and get
+# no stage here: run 17 put one on u_east_tx.out_i[11], which then arrived
+# at 2.900 ns against the window's 2.85 ns.
 proc skew_failing_captures { margin ceiling cells } {
   set registers [dict create]
   foreach pin [register_clock_pins] {
     dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach name [port_register_clock_pins] {
+    dict unset registers [get_full_name [get_cells -of_objects [get_pins $name]]]
   }
   set wanted [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -357,11 +363,17 @@ proc skew_failing_captures { margin ceiling cells } {
     insert_stage $net $pins [lindex $cells 0] skew
     set stage [get_full_name [get_cells -of_objects [get_pins -of_objects \
       [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    set previous [lindex $cells 0]
     foreach cell [lrange $cells 1 end] {
       if { [arrival [lindex $pins 0]] - $before >= $need } {
         break
       }
       replace_cell $stage $cell
+      if { [tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin }]] > $ceiling } {
+        replace_cell $stage $previous
+        break
+      }
+      set previous $cell
     }
     incr inserted
   }

@@ -244,6 +244,87 @@ proc split_slow_clock_sinks { limit cell } {
   return [dict size $late]
 }
 
+# A port register stage whose clock pins are over the slew limit at the slow
+# corner takes the next larger cell of its family until they are within it.
+# Trimming chose a sg13g2_buf_1 for a stage of seven north port registers,
+# which sign-off read at 155.3 ps at the typical corner against 150 ps
+# (run 17). A larger cell clocks the registers earlier (2.677 ns against the
+# window's 2.70 ns in a trial on run 17's database), so the stage in front,
+# when it drives this stage alone, is then chosen again from the port cells
+# to bring the arrivals back into the window with the slews kept.
+proc size_slow_port_stages { port_pins limit low high cells } {
+  set target [expr { ($low + $high) / 2.0 }]
+  set block [ord::get_db_block]
+  set sized 0
+  dict for { net group } [group_by_net [lmap name $port_pins { get_pins $name }]] {
+    set driver [[$block findNet $net] getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_port_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set changed 0
+    while { [tcl::mathfunc::max {*}[lmap pin $group { get_property $pin slew_max }]] > $limit } {
+      set larger [larger_cell [[$inst getMaster] getName]]
+      if { $larger eq "" } {
+        puts "Port stage $name: clock pins over $limit ns with no larger cell"
+        break
+      }
+      replace_cell $name $larger
+      incr changed
+    }
+    if { $changed == 0 } {
+      continue
+    }
+    incr sized
+    set values [lmap pin $group { arrival $pin }]
+    puts [format "Port stage %s: %s for slew, arrivals %.3f to %.3f ns" $name \
+      [[$inst getMaster] getName] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    if { [tcl::mathfunc::min {*}$values] >= $low && [tcl::mathfunc::max {*}$values] <= $high } {
+      continue
+    }
+
+    # The stage in front, if it is a port stage that drives this one alone
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_net [$iterm getNet]
+      }
+    }
+    if { $input_net eq "" || [llength [$input_net getITerms]] != 2 } {
+      continue
+    }
+    set front [$input_net getFirstOutput]
+    if { $front == "NULL" || ![string match clkbuf_port_* [[$front getInst] getName]] } {
+      continue
+    }
+    set front_name [[$front getInst] getName]
+    set best [[[$front getInst] getMaster] getName]
+    set best_score ""
+    foreach cell $cells {
+      replace_cell $front_name $cell
+      set values [lmap pin $group { arrival $pin }]
+      set slew [tcl::mathfunc::max {*}[lmap pin $group { get_property $pin slew_max }]]
+      set lowest [tcl::mathfunc::min {*}$values]
+      set highest [tcl::mathfunc::max {*}$values]
+      set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      set score [expr { 10.0 * (max(0.0, $low - $lowest) + max(0.0, $highest - $high)) \
+        + 100.0 * max(0.0, $slew - $limit) + abs($mean - $target) }]
+      if { $best_score eq "" || $score < $best_score } {
+        set best $cell
+        set best_score $score
+      }
+    }
+    replace_cell $front_name $best
+    set values [lmap pin $group { arrival $pin }]
+    set slew [tcl::mathfunc::max {*}[lmap pin $group { get_property $pin slew_max }]]
+    puts [format "Port stage %s: %s in front, arrivals %.3f to %.3f ns, slew %.3f ns" $front_name $best \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $slew]
+  }
+  puts "Port stages sized for slew: $sized"
+  return $sized
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -271,6 +352,7 @@ proc eco_round { round } {
     split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
     lassign $::env(CTS_PORT_WINDOW) port_low port_high
     puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
+    size_slow_port_stages [port_register_clock_pins] $::env(ECO_CLOCK_SLEW) $port_low $port_high $::env(ECO_PORT_CELLS)
     skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)
     buffer_macro_inputs $::env(SRAM_MASTER) $::env(ECO_SRAM_SLEW) $::env(ECO_SRAM_BUFFER)
   }
