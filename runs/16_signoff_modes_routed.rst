@@ -61,9 +61,11 @@ had no copy of the lock beside it.
   fast corner in shift and capture, and +0.353 ns in func.
 - electrical stood open with 25 of its 37 items passing: slew misses at the
   one-size drivers ``_184231_``, ``_184063_`` (``sg13g2_a221oi_1``) and
-  ``_185606_`` (``sg13g2_nand3_1``), up to 3.15 ns against 2.51 ns;
+  ``_185606_`` (``sg13g2_nand3_1``), up to 3.15 ns against 2.51 ns, and
   capacitance 0.07 pF against 0.06 pF at ``A_DOUT[23]`` of lane 2's tap
-  bank; and 0.33 pF against 0.30 pF at ``place26744/X``.
+  bank. The flow's report after the first ECO round also showed
+  ``place26744/X`` at 0.33 pF against 0.30 pF; run 17, which repeats this
+  run, shows that the second round resized it and sign-off did not list it.
 - The flow's own final fanout check warned of 11 nets over 8 loads. It
   counted antenna diodes as loads.
 
@@ -77,9 +79,6 @@ had no copy of the lock beside it.
 - The ECO's electrical step resized a driver to a larger cell of its
   family. ``sg13g2_a221oi_1`` and ``sg13g2_nand3_1`` have no larger cell,
   nor has an SRAM output, so those misses were left as they were.
-- ``place26744/X`` was left at its size although a larger buffer exists.
-  The ECO resizes only the pins that its own timing shows over a limit, so
-  it read this pin inside the limit that sign-off's extraction put it over.
 
 5 Changes for the next run
 ==========================
@@ -90,8 +89,9 @@ Commit 29cc9e1 makes three changes, which run 18 tries:
   their pins, during global placement, and are set PLACED after it.
 - The ECO buffers a driver that has no larger cell at its pin with a
   ``sg13g2_buf_8`` that takes over its loads, and works to a margin of 10%
-  of each slew and capacitance limit. A trial on the placed database of
-  run 17 buffered 70 driver pins and resized 26 cells in three rounds.
+  of each slew and capacitance limit, to allow for extraction differences
+  that it cannot see. A trial on the placed database of run 17 buffered 70
+  driver pins and resized 26 cells in three rounds.
 - The fanout check counts no antenna diode as a load.
 
 Run 17 repeats run 16 at commit 60631ff, whose flow is that of e994db1, to
