@@ -240,6 +240,10 @@ export ECO_SKEW_CELLS   = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export ECO_SKEW_MARGIN  = 0.05
 export ECO_SKEW_CEILING = 2.90
 
+# A port register clocked after the port window joins a port stage net
+# within this distance (um)
+export ECO_PORT_RADIUS  = 300
+
 # SRAM inputs over 80% of the SRAM's 0.595 ns slew limit get a buffer at the
 # pin (ns)
 export ECO_SRAM_SLEW   = 0.48

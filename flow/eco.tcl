@@ -325,6 +325,82 @@ proc size_slow_port_stages { port_pins limit low high cells } {
   return $sized
 }
 
+# A port register that the routed tree clocks after the window joins the
+# nearest port stage net whose registers are inside the window and which has
+# room under the fanout limit. The tree can reach a leaf through a detour
+# that placement did not show (run 18: u_east_tx.out_q[15] at 3.124 ns against
+# a mean of 2.463 ns, behind a level that climbs 325 um north and comes back).
+# Both nets are rerouted with the round.
+set ::eco_rerouted_nets {}
+
+proc rehang_late_port_registers { port_pins low high radius } {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach net [$block getNets] {
+    if { ![string match clknet_port_* [$net getName]] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set registers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE) } {
+        continue
+      }
+      incr loads
+      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if { $loads == 0 || $loads >= 8 } {
+      continue
+    }
+    set values [lmap pin $registers { arrival $pin }]
+    if { [tcl::mathfunc::min {*}$values] < $low || [tcl::mathfunc::max {*}$values] > $high } {
+      continue
+    }
+    lassign [$driver getAvgXY] found stage_x stage_y
+    lappend stages [list $net $stage_x $stage_y $loads]
+  }
+  set moved 0
+  foreach name $port_pins {
+    set pin [get_pins $name]
+    set late [arrival $pin]
+    if { $late <= $high } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance [expr { $radius * [$block getDbUnitsPerMicron] }]
+    foreach stage $stages {
+      lassign $stage net stage_x stage_y loads
+      set distance [expr { abs($stage_x - $x) + abs($stage_y - $y) }]
+      if { $loads < 8 && $distance < $best_distance } {
+        set best $stage
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      puts [format "Late port register %s: %.3f ns, no port stage within %d um" $name $late $radius]
+      continue
+    }
+    set old_net [$iterm getNet]
+    set new_net [lindex $best 0]
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend ::eco_rerouted_nets $old_net $new_net
+    set index [lsearch -exact $stages $best]
+    lset stages $index 3 [expr { [lindex $best 3] + 1 }]
+    incr moved
+    puts [format "Late port register %s: %.3f ns, moved to %s, %.0f um away" $name $late \
+      [$new_net getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  }
+  puts "Late port registers moved: $moved"
+  return $moved
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -346,13 +422,18 @@ proc eco_round { round } {
   global_route -start_incremental
 
   # The first round trims the clock on the routed arrivals: slow clock
-  # sinks get a stage, the port register stages move into their window, and
-  # registers that capture a failing path get one stage in front
+  # sinks get a stage, late port registers join a port stage, the port
+  # register stages move into their window, and registers that capture a
+  # failing path get one stage in front. Both rounds size port stages whose
+  # clock pins are over the slew limit, the second on the wires of the first.
+  lassign $::env(CTS_PORT_WINDOW) port_low port_high
   if { $round == 1 } {
     split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
-    lassign $::env(CTS_PORT_WINDOW) port_low port_high
+    rehang_late_port_registers [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_RADIUS)
     puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
-    size_slow_port_stages [port_register_clock_pins] $::env(ECO_CLOCK_SLEW) $port_low $port_high $::env(ECO_PORT_CELLS)
+  }
+  size_slow_port_stages [port_register_clock_pins] $::env(ECO_CLOCK_SLEW) $port_low $port_high $::env(ECO_PORT_CELLS)
+  if { $round == 1 } {
     skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)
     buffer_macro_inputs $::env(SRAM_MASTER) $::env(ECO_SRAM_SLEW) $::env(ECO_SRAM_BUFFER)
   }
@@ -383,6 +464,10 @@ proc eco_round { round } {
         dict set touched [$net getName] $net
       }
     }
+  }
+
+  foreach net $::eco_rerouted_nets {
+    dict set touched [$net getName] $net
   }
 
   # The router rejects a wire that it misreads as diagonal (DRT-1010). Such
