@@ -488,35 +488,35 @@ the workload of run 13 and 9.1 mW at 1.25 times that, so any bank can carry
 BIST.
 
 The testbench's workload run is the peak case, in which all four channels
-adapt both stages at step code 0 on full-scale, uncorrelated data. On that
-run sign-off's power check measured 152.9 mW at the typical corner in run 13
-(``make signoff`` at commit 6a8195c), of which the ten banks draw 43.7 mW and
-the clock network 47.7 mW. The figure is averaged over the whole run. About 7%
-of the run (the configuration before the first samples, and the status and
-read-back after the last) has no sweep running, so the average while the
-channels adapt is at most 165 mW, and 1.25 times the measured figure is
-still 1.16 times that.
+adapt both stages at step code 0 on full-scale, uncorrelated data. The
+testbench prints the start and end of the window in which every channel's
+sweeps are fully fed (``adapt_start_ns`` and ``adapt_end_ns``), and sign-off's
+power check averages over that window only, 477.8 to 551.9 us of the run.
+There it measured 182.6 mW at the typical corner in run 17 (``make signoff``
+at commit 60631ff), of which the clock network draws 50.8 mW. Run 13's
+152.9 mW was the average over the whole run, which includes configuration
+and read-back without sweeps.
 
-At 1.25 times peak, 191.1 mW at 1.2 V, each rail carries 159 mA, or 32 mA per
-tap when the five taps of a rail share it evenly. Static drop is linear in
-current, so the limit of 2% at 1.25 times peak is 1.6% (19.2 mV) at the
+At 1.25 times peak, 228.3 mW at 1.2 V, each rail carries 190 mA, or 38 mA
+per tap when the five taps of a rail share it evenly. Static drop is linear
+in current, so the limit of 2% at 1.25 times peak is 1.6% (19.2 mV) at the
 workload's own power, which sign-off's ir check holds. Current density is
 held to 70% of the technology's DCCURRENTDENSITY at 1.25 times peak. The
-limits and the worst values of run 13 are given in the next table. They come
+limits and the worst values of run 17 are given in the next table. They come
 from the project's own check, which scales the currents and drops of
 sign-off's ir check by 1.25.
 
 =================== =============== =============== =======
-Item                Limit           Worst, run 13   Share
+Item                Limit           Worst, run 17   Share
 =================== =============== =============== =======
-Static drop, VSS    24.0 mV         8.03 mV         0.33
-Static drop, VDD    24.0 mV         6.78 mV         0.28
-Metal1 rails        0.70 mA/um      0.590 mA/um     0.84
-Metal2 to Metal4    1.40 mA/um      0.323 mA/um     0.23
-Metal5              1.40 mA/um      0.463 mA/um     0.33
-TopMetal1           10.5 mA/um      0.350 mA/um     0.03
+Static drop, VDD    24.0 mV         11.85 mV        0.49
+Static drop, VSS    24.0 mV         7.45 mV         0.31
+Metal1 rails        0.70 mA/um      0.626 mA/um     0.89
+Metal2 to Metal4    1.40 mA/um      0.374 mA/um     0.27
+Metal5              1.40 mA/um      0.535 mA/um     0.38
+TopMetal1           10.5 mA/um      0.536 mA/um     0.05
 Via1 to Via4        0.28 mA a cut   0.032 mA a cut  0.11
-TopVia1             0.98 mA a cut   0.335 mA a cut  0.34
+TopVia1             0.98 mA a cut   0.387 mA a cut  0.40
 =================== =============== =============== =======
 
 Both margins are met, with the least room on the Metal1 rails. ``make
@@ -564,12 +564,18 @@ constraint on its address and data pins depends on the clock and data slews.
 On the worst hold paths of run 13 it is 0.66 to 1.03 ns at the slow corner and
 0.27 to 0.47 ns at the fast corner, where the hold slack is smallest.
 
-The routed lead of run 13 is 0.811 to 1.079 ns at the slow corner, and 12 of the
-40 pins are below 0.92 ns: B_CLK and B_BIST_CLK of the four tap banks, B_CLK of
-the lane 0 and lane 2 history banks, and A_CLK and A_BIST_CLK of the lane 0 tap
-bank. Their own input paths are longer than the binding one, so every SRAM path
-met sign-off's setup and hold there (lane 1's tap bank keeps 0.133 ns of fast
-hold slack at a lead of 0.811 ns).
+The routed lead of run 13 was 0.811 to 1.079 ns at the slow corner, with 12
+of the 40 pins below 0.92 ns. Their own input paths are longer than the
+binding one, so every SRAM path met sign-off's setup and hold there (lane
+1's tap bank kept 0.133 ns of fast hold slack at a lead of 0.811 ns). In
+run 17 the lead is 0.812 to 1.227 ns, and 5 pins are below 0.92 ns: B_CLK
+and B_BIST_CLK of the lane 2 and lane 3 tap banks and B_CLK of the lane 2
+history bank. All five hang on the east SRAM leaf net, whose lead was
+1.028 ns after placement and lost 0.216 ns in routing, and sign-off's setup
+and hold passed on every SRAM path there too. The tree gives no way to
+raise the lead: the SRAM branches already hang from the earliest point of
+the trunk and have no delay stage to remove. The window is not met, and the
+miss stays open.
 
 12 Size
 =======
