@@ -16,14 +16,12 @@ lassign [port_location clk] pin_x pin_y
 # SRAM branches
 # ------------------------------------------------------------------------------
 
-# The builder balances the 20 clock pins of a column on their own tree
+# Each column's SRAM root at the pin drives the regions' SRAM drivers
+# (cts.tcl). Long clock nets, the trunks to the regions' anchors among them,
+# get repeaters.
 set sram_pins [sram_clock_pins]
 set sram_roots [lmap side {west east} { $block findInst clkbuf_sram_$side }]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets {clk_sram_west clk_sram_east} {*}$::env(CTS_SRAM_ARGS)
-
-# The builder moves each branch root to its column, so the trunk net then
-# reaches both columns and the die centre. Long clock nets get repeaters.
 repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
 # The builder's top levels can exceed the kit's fanout limit of 8 (run 06:
@@ -39,6 +37,35 @@ estimate_parasitics -placement
 set port_pins [port_register_clock_pins]
 lappend report_lines "Built tree" {*}[arrival_summary $port_pins]
 
+# Region roots: the roots ahead of the clock gates first, then the roots
+# behind them, each padded one stage a round until its flops' mean reaches
+# the target
+set clk_roots {}
+set gate_roots {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clkbuf_region_(clk_.*)$} [$inst getName]] } {
+    lappend clk_roots [string range [$inst getName] 14 end]
+  } elseif { [regexp {^clkbuf_region_(gate.*)$} [$inst getName]] } {
+    lappend gate_roots [string range [$inst getName] 14 end]
+  }
+}
+foreach roots [list $clk_roots $gate_roots] kind {free gated} {
+  for { set round 1 } { $round <= $::env(CTS_REGION_ROUNDS) } { incr round } {
+    set padded [pad_region_roots $roots $::env(CTS_REGION_TARGET) $::env(CTS_REGION_PAD_CELL) pad]
+    puts "Region pad round $round, $kind roots: $padded padded"
+    if { $padded == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+set region_lines [list [format "%-28s %6s %8s %8s %8s" "region root" flops min mean max]]
+foreach root [concat $clk_roots $gate_roots] {
+  set pins [net_flop_pins [$block findNet clknet_region_$root]]
+  lappend region_lines [format "%-28s %6d %8.3f %8.3f %8.3f" $root {*}[figures [lmap pin $pins { arrival $pin }]]]
+}
+lappend report_lines "" "After region pads" {*}[arrival_summary $port_pins] "" {*}$region_lines
+
 # Leaves: every group of flops whose latest arrival is under the floor gets
 # one more stage, so that the register tree is tight around its mean.
 for { set round 1 } { $round <= $::env(CTS_LIFT_ROUNDS) } { incr round } {
@@ -51,8 +78,12 @@ for { set round 1 } { $round <= $::env(CTS_LIFT_ROUNDS) } { incr round } {
 }
 lappend report_lines "" "After leaf lifts" {*}[arrival_summary $port_pins]
 
-# Late leaves move to earlier nets nearby
+# Late leaves move to earlier nets nearby. A move loads its new net, so a
+# round that makes the latest flop later goes back (run 21's tree trial:
+# 2.937 to 2.999 ns) and ends the rehang.
 for { set round 1 } { $round <= $::env(CTS_REHANG_ROUNDS) } { incr round } {
+  set latest [latest_flop_arrival]
+  set ::rehang_moves {}
   set moved [rehang_late_leaves $port_pins $::env(CTS_LATE_CEILING) $::env(CTS_FLOOR) \
     $::env(CTS_REHANG_RADIUS) $::env(CTS_MAX_FANOUT)]
   puts "Late leaf round $round: $moved leaves moved"
@@ -60,6 +91,13 @@ for { set round 1 } { $round <= $::env(CTS_REHANG_ROUNDS) } { incr round } {
     break
   }
   estimate_parasitics -placement
+  set after [latest_flop_arrival]
+  if { $after > $latest } {
+    puts [format "Late leaf round %d: latest flop %.3f ns after %.3f ns, %d moves back" \
+            $round $after $latest [revert_rehang]]
+    estimate_parasitics -placement
+    break
+  }
 }
 lappend report_lines "" "After late leaves" {*}[arrival_summary $port_pins]
 

@@ -54,6 +54,235 @@ proc port_register_clock_pins { } {
 }
 
 # ------------------------------------------------------------------------------
+# Clock regions
+# ------------------------------------------------------------------------------
+
+# The banks stand in two columns, and their obstructions cover Metal1 to
+# Metal4, so a clock net can cross a column only around its end: in run 20
+# three tree nets of lane 2 crossed the east column on 1,417 to 1,648 um of
+# routed wire for a 330 um span, and their flops arrived 0.75 ns later than
+# placement's estimate. The columns split the core into regions that no bank
+# crosses: each lane's band between its two banks, the residual band below
+# the lowest banks, and the spine between the columns. Each region gets its
+# own trees, fed from an anchor in the spine or the residual band, so that
+# no clock wire has to cross a column. Boxes and anchors are in um.
+proc clock_regions { } {
+  if { [info exists ::clock_region_boxes] } {
+    return $::clock_region_boxes
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_middle [ord::dbu_to_microns [expr { ([$die xMin] + [$die xMax]) / 2 }]]
+  set die_top [ord::dbu_to_microns [$die yMax]]
+  set die_right [ord::dbu_to_microns [$die xMax]]
+  set inset $::env(CTS_REGION_INSET)
+  set west_edge ""
+  set east_edge ""
+  set residual_top ""
+  set banks [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if { $x1 < $die_middle } {
+      set west_edge [expr { $west_edge eq "" ? $x1 : max($west_edge, $x1) }]
+    } else {
+      set east_edge [expr { $east_edge eq "" ? $x0 : min($east_edge, $x0) }]
+    }
+    if { [regexp {^gen_lane\[(\d+)\]\.u_lane\.u_(tap|history)_bank} $name -> lane kind] } {
+      dict set banks $lane $kind [list $x0 $y0 $x1 $y1]
+    } elseif { [string match u_residual.* $name] } {
+      set residual_top [expr { $residual_top eq "" ? $y0 : min($residual_top, $y0) }]
+    }
+  }
+  if { $west_edge eq "" || $east_edge eq "" || $residual_top eq "" || [dict size $banks] == 0 } {
+    utl::error FLW 21 "the banks do not give the clock regions"
+  }
+  set regions {}
+  foreach lane [lsort -integer [dict keys $banks]] {
+    if { [dict size [dict get $banks $lane]] != 2 } {
+      utl::error FLW 22 "lane $lane lacks a tap or a history bank"
+    }
+    lassign [dict get $banks $lane tap] tx0 ty0 tx1 ty1
+    lassign [dict get $banks $lane history] hx0 hy0 hx1 hy1
+    set low [expr { min($ty1, $hy1) }]
+    set high [expr { max($ty0, $hy0) }]
+    set x0 [expr { min($tx0, $hx0) }]
+    set x1 [expr { max($tx1, $hx1) }]
+    # The anchor stands in the spine, beside the band's open side
+    set anchor_x [expr { $x1 < $die_middle ? $west_edge + $inset : $east_edge - $inset }]
+    set anchor_y [expr { ($low + $high) / 2.0 }]
+    lappend regions [list lane$lane $x0 $low $x1 $high $anchor_x $anchor_y]
+  }
+  lappend regions [list residual 0.0 0.0 $die_right $residual_top $die_middle [expr { $residual_top / 2.0 }]]
+  lappend regions [list spine $west_edge $residual_top $east_edge $die_top $die_middle \
+                     [expr { ($residual_top + $die_top) / 2.0 }]]
+  set ::clock_region_boxes $regions
+  return $regions
+}
+
+# The region of a point in um. A bank's clock pins lie just inside its edge
+# that faces its band, so a band reaches 2 um into its banks. A point in
+# none (beside a bank) counts to the spine.
+proc clock_region { x y } {
+  foreach region [clock_regions] {
+    lassign $region name x0 y0 x1 y1
+    set margin [expr { $name eq "spine" ? 0.0 : 2.0 }]
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 - $margin && $y <= $y1 + $margin } {
+      return $name
+    }
+  }
+  return spine
+}
+
+proc clock_region_anchor { name } {
+  foreach region [clock_regions] {
+    if { [lindex $region 0] eq $name } {
+      return [lrange $region 5 6]
+    }
+  }
+  utl::error FLW 23 "no clock region $name"
+}
+
+proc iterm_region { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [clock_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A clock net's loads move onto one new net for each region, driven by a
+# root buffer at the region's anchor (lane bands) or at its loads' centroid
+# inside the region (spine and residual band). With a feed, the root drives
+# the region's flops only, and a feed buffer at the same place drives the
+# root and the region's other loads (clock gates, inverters), which then
+# stay ahead of the root's pad stages. Returns the roots' nets.
+proc clock_buffer { cell name net_name x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect $input
+  return $net
+}
+
+proc split_net_by_region { net cell tag { feed 0 } } {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    dict lappend groups [iterm_region $iterm] $iterm
+  }
+  set names {}
+  dict for { region iterms } $groups {
+    if { [string match lane* $region] } {
+      lassign [clock_region_anchor $region] x y
+    } else {
+      set x 0.0
+      set y 0.0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr { $x + [ord::dbu_to_microns $ix] }]
+        set y [expr { $y + [ord::dbu_to_microns $iy] }]
+      }
+      set x [expr { $x / [llength $iterms] }]
+      set y [expr { $y / [llength $iterms] }]
+    }
+    set flops {}
+    set others {}
+    foreach iterm $iterms {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { $feed && ([[$iterm getMTerm] getName] ne "CLK" || [regexp {gcp} $master]) } {
+        lappend others $iterm
+      } else {
+        lappend flops $iterm
+      }
+    }
+    set input $net
+    if { $feed } {
+      set input [clock_buffer $cell clkbuf_feed_${tag}_$region clknet_feed_${tag}_$region $x $y $net]
+    }
+    set child [clock_buffer $cell clkbuf_region_${tag}_$region clknet_region_${tag}_$region \
+                 $x [expr { $y + ($feed ? 4.0 : 0.0) }] $input]
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $child
+    }
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    lappend names [$child getName]
+  }
+  return $names
+}
+
+# Flop clock pins that a net reaches through buffers, inverters and delay
+# cells, but not through a clock gate
+proc net_flop_pins { net } {
+  set pins {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![regexp {gcp} $master]
+                 && $master ne $::env(SRAM_MASTER) } {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Each region root whose flops' mean arrival is under the target gets one
+# stage in front of it. Roots are taken in the given order, so that roots
+# ahead of the clock gates settle before the roots behind them.
+proc pad_region_roots { roots target stage_cell tag } {
+  set padded 0
+  foreach root $roots {
+    set net [[ord::get_db_block] findNet clknet_region_$root]
+    set pins [net_flop_pins $net]
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set mean [lindex [figures [lmap pin $pins { arrival $pin }]] 2]
+    if { $mean >= $target } {
+      continue
+    }
+    set load [get_pins clkbuf_region_$root/A]
+    incr ::stage_count
+    insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+      -buffer_cell $stage_cell -location [centroid [list $load]] \
+      -buffer_name clkbuf_${tag}_$::stage_count -net_name clknet_${tag}_$::stage_count
+    incr padded
+  }
+  return $padded
+}
+
+# ------------------------------------------------------------------------------
 # Arrivals at the slow corner with the late derate
 # ------------------------------------------------------------------------------
 
@@ -477,6 +706,7 @@ proc rehang_late_leaves { port_pins ceiling floor radius limit } {
     set cut_low [expr { $latest - $ceiling + 0.15 }]
     set cut_low [expr { min($cut_low, $earliest - $floor) }]
     lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set leaf_region [clock_region [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
     set best ""
     set best_distance ""
     foreach source $sources {
@@ -493,7 +723,8 @@ proc rehang_late_leaves { port_pins ceiling floor radius limit } {
       }
       lassign [[$source_driver getInst] getLocation] x y
       set distance [ord::dbu_to_microns [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]]
-      if { $distance > $radius } {
+      if { $distance > $radius
+           || [clock_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] ne $leaf_region } {
         continue
       }
       if { $best_distance eq "" || $distance < $best_distance } {
@@ -502,10 +733,27 @@ proc rehang_late_leaves { port_pins ceiling floor radius limit } {
       }
     }
     if { $best ne "" } {
+      lappend ::rehang_moves [list $input [$input getNet]]
       $input disconnect
       $input connect $best
       incr moved
     }
   }
   return $moved
+}
+
+# The moves of the last rehang round go back
+proc revert_rehang { } {
+  foreach move [lreverse $::rehang_moves] {
+    lassign $move input net
+    $input disconnect
+    $input connect $net
+  }
+  set count [llength $::rehang_moves]
+  set ::rehang_moves {}
+  return $count
+}
+
+proc latest_flop_arrival { } {
+  return [tcl::mathfunc::max {*}[lmap pin [register_clock_pins] { arrival $pin }]]
 }

@@ -130,8 +130,17 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
                   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
                   -repair_clock_nets -apply_ndr none -no_obstruction_aware
-export CTS_SRAM_ARGS = -distance_between_buffers 300 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-                       -root_buf sg13g2_buf_16 -apply_ndr none -no_obstruction_aware
+
+# Clock regions: each bank-free region of the core gets its own trees
+# ('Clock regions' in flow/clock_tree.tcl), its root at an anchor this far
+# (um) inside the spine, and its root padded one stage a round until its
+# flops' mean arrival reaches the target (ns), the specification's insertion
+# target
+export CTS_REGION_INSET  = 30
+export CTS_REGION_CELL   = sg13g2_buf_16
+export CTS_REGION_PAD_CELL = sg13g2_buf_8
+export CTS_REGION_TARGET = 2.60
+export CTS_REGION_ROUNDS = 30
 
 # Root buffer at the clk pin
 export CTS_ROOT_CELL      = sg13g2_buf_16
@@ -142,8 +151,11 @@ export CTS_REGISTER_ROOT_CELL = sg13g2_buf_16
 
 # Repeaters on longer clock nets after the SRAM branches (um), and buffers
 # under any clock net over the kit's fanout limit of 8 (run 06: the tck
-# root drove 16 loads)
-export CTS_WIRE_LENGTH = 400
+# root drove 16 loads). The repeater length is 800 um, since at 400 the
+# trunk to lane 2's region took eight stages and 1.5 ns at placement (run
+# 21's tree trial), and the resizer puts the best length at 1,471 um
+# (RSZ-0065).
+export CTS_WIRE_LENGTH = 800
 export CTS_MAX_FANOUT  = 8
 export CTS_FANOUT_CELL = sg13g2_buf_16
 

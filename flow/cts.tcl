@@ -22,7 +22,44 @@ foreach iterm $sram_pins {
 }
 
 repair_clock_inverters
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# Each clock net that the builder would balance across the die (clk's flops
+# and clock gates, and each gate's flops) is split by region first, so that
+# the builder's trees stay inside a region and no tree wire crosses a bank
+# column ('Clock regions' in clock_tree.tcl). The regions' roots are padded
+# to one mean arrival by clock_branches.tcl.
+set region_nets [split_net_by_region [$block findNet clk] $::env(CTS_REGION_CELL) clk 1]
+set gate_index 0
+foreach inst [$block getInsts] {
+  if { ![regexp {gcp} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output $iterm
+    }
+  }
+  if { $output eq "" } {
+    continue
+  }
+  # A gate drives one strong buffer beside it, which drives the regions'
+  # roots
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_net [$output getNet]
+  set root_net [clock_buffer $::env(CTS_REGION_CELL) clkbuf_gate$gate_index clknet_gate$gate_index \
+                  [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] $gate_net]
+  foreach iterm [$gate_net getITerms] {
+    if { ![$iterm isOutputSignal] && [$iterm getInst] != [$block findInst clkbuf_gate$gate_index] } {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  lappend region_nets {*}[split_net_by_region $root_net $::env(CTS_REGION_CELL) gate$gate_index]
+  incr gate_index
+}
+puts "Clock region nets: [llength $region_nets] behind clk and $gate_index clock gates"
+clock_tree_synthesis -clk_nets [concat $region_nets tck] {*}$::env(CTS_ARGS)
 
 # The builder leaves the port to drive the wire up to the tree's root at the
 # die centre, which costs 0.45 ns and a 0.54 ns slew at the pin. A root
@@ -58,14 +95,46 @@ foreach side {west east} step {-1 1} {
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
 }
+
+# Each region's SRAM clock pins (two banks of a lane band, or one bank of
+# the residual band) hang on one driver: in a lane band at the region's
+# anchor in the spine, in the residual band at the pins' centroid. A bank's
+# four clock pins lie within 30 um, and eight loads are the kit's limit.
+set sram_groups [dict create]
 foreach iterm $sram_pins {
   set box [[$iterm getInst] getBBox]
   set side [expr { [$box xMax] < $die_middle ? "west" : "east" }]
-  $iterm connect [$block findNet clk_sram_$side]
+  dict lappend sram_groups [list [iterm_region $iterm] $side] $iterm
+}
+dict for { key iterms } $sram_groups {
+  lassign $key region side
+  if { [string match lane* $region] } {
+    lassign [clock_region_anchor $region] x y
+  } else {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found ix iy
+      set x [expr { $x + [ord::dbu_to_microns $ix] }]
+      set y [expr { $y + [ord::dbu_to_microns $iy] - $::env(CTS_REGION_INSET) }]
+    }
+    set x [expr { $x / [llength $iterms] }]
+    set y [expr { $y / [llength $iterms] }]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_ROOT_CELL)] \
+              clkbuf_sram_${region}_$side]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$block findNet clk_sram_$side]
+  set net [odb::dbNet_create $block clknet_sram_${region}_$side]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "SRAM clock driver clkbuf_sram_${region}_$side: [llength $iterms] pins"
 }
 
-# The builder fails with CTS-0065 when it runs a second time in one session,
-# so the SRAM branches are built by clock_branches.tcl from this database.
 global_connect
 detailed_placement
 if { [catch { check_placement -verbose } message] } {

@@ -372,11 +372,16 @@ proc rehang_late_port_registers { port_pins low high radius } {
     }
     set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
+    set region [clock_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set best ""
     set best_distance [expr { $radius * [$block getDbUnitsPerMicron] }]
     foreach stage $stages {
       lassign $stage net stage_x stage_y loads
       set distance [expr { abs($stage_x - $x) + abs($stage_y - $y) }]
+      # A stage across a bank column is far by wire, however near
+      if { [clock_region [ord::dbu_to_microns $stage_x] [ord::dbu_to_microns $stage_y]] ne $region } {
+        continue
+      }
       if { $loads < 8 && $distance < $best_distance } {
         set best $stage
         set best_distance $distance
