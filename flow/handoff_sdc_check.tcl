@@ -35,13 +35,17 @@ if { [llength $other] > 0 } {
 }
 
 proc report_slack { label } {
-  set line [format "%-22s setup WNS %7.3f  hold WNS %7.3f" $label [sta::worst_slack -max] [sta::worst_slack -min]]
-  foreach { name option ports } [list inputs -from [all_inputs] outputs -to [all_outputs]] {
-    set ends [find_timing_paths $option $ports -path_delay max -sort_by_slack]
+  set values [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  set line [format "%-22s setup WNS %7.3f  hold WNS %7.3f" $label {*}$values]
+  foreach { name option ports delay } [list inputs -from [all_inputs] max outputs -to [all_outputs] max \
+                                         "input hold" -from [all_inputs] min "output hold" -to [all_outputs] min] {
+    set ends [find_timing_paths $option $ports -path_delay $delay -sort_by_slack]
     set end [lindex $ends 0]
+    lappend values [sta::time_sta_ui [$end slack]]
     append line [format "  %s %7.3f at %s" $name [sta::time_sta_ui [$end slack]] [get_full_name [[$end path] pin]]]
   }
   puts "$line ns"
+  return $values
 }
 
 utl::teeStringBegin
@@ -52,7 +56,7 @@ if { [llength $found] > 0 } {
   utl::error FLW 62 "echo_canceller_$mode.sdc read with messages: [join [lrange $found 0 4] {; }]"
 }
 puts "echo_canceller_$mode.sdc: read without messages"
-report_slack "$mode, hand-off SDC"
+set handoff_values [report_slack "$mode, hand-off SDC"]
 
 # The project's constraints replace every clock, port delay and exception of
 # the hand-off file, which holds the same commands with the same objects.
@@ -60,5 +64,13 @@ if { $mode eq "func" } {
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  report_slack "$mode, project SDC"
+  set project_values [report_slack "$mode, project SDC"]
+  # The hand-off file must time as the project's constraints do
+  foreach name {"setup WNS" "hold WNS" inputs outputs "input hold" "output hold"} \
+          a $handoff_values b $project_values {
+    if { abs($a - $b) > 0.005 } {
+      utl::error FLW 65 [format "hand-off and project constraints differ at %s: %.3f and %.3f ns" $name $a $b]
+    }
+  }
+  puts "func: the hand-off and project constraints give the same six slacks within 5 ps"
 }
