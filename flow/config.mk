@@ -123,9 +123,10 @@ export MAX_UTILIZATION     = 75
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Leaves of at most 8 sinks (the kit's fanout limit binds the tree too), long
-# hops between buffers, and no detours around the SRAMs: the legalizer moves
-# the few buffers that land on a bank.
+# Leaves of at most 8 sinks (the kit's fanout limit binds the tree too) and
+# long hops between buffers. The builder builds one tree for each region's
+# root (flow/cts.tcl), and no region holds a bank, so it needs no
+# obstruction awareness.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
                   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
