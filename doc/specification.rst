@@ -526,13 +526,37 @@ at 1.25 times peak for the hand-off.
 11 Clock tree
 =============
 
-The ``clk`` pin is at the south centre. A buffered trunk runs up the spine to
-the die centre and branches into the bands. The target insertion delay is at
-most 2.6 ns at the slow corner with the late derate, which keeps 0.4 ns from
-the 3.0 ns cap. The SRAM clock pins hang from an earlier point of the trunk and
-must lead the register mean by 0.92 to 3.37 ns at the slow corner. Leaves have
-at most 8 sinks because of the kit's fanout limit. Port registers hang on late
-branches at 2.7 to 2.85 ns (section 8).
+The ``clk`` pin is at the south centre. The two bank columns cover Metal1 to
+Metal4, the clock's lower layers, so a clock wire can cross a column only
+around its end. The core is therefore split into regions that no bank
+crosses: the band of each lane between its tap and history banks, the
+residual band below the lowest banks, and the spine between the columns
+(the same regions as the clock check's bands). A root buffer at the pin
+drives a trunk that runs up the spine, with a repeater at most every 800 um.
+Each region has a feed buffer, at an anchor in the spine 30 um from the
+column beside it for a lane band and at its flops' centroid for the spine
+and the residual band. The feed drives the region's clock gates and a root
+buffer for the region's free-running flops. Each clock gate drives one
+buffer beside it, and that buffer drives a root in each region that holds
+the gate's flops. The tree builder builds one tree below each root, inside
+its region. Each root is then padded with buffer stages until its flops'
+mean arrival reaches 2.6 ns at the slow corner with the late derate, the
+target insertion delay, which keeps 0.4 ns from the 3.0 ns cap. Leaves have
+at most 8 sinks because of the kit's fanout limit. Port registers hang on
+late branches at 2.7 to 2.85 ns (section 8). The SRAM clock pins of a lane
+band hang on one driver at the band's anchor, and those of each residual
+bank on one driver beside the bank; a root at the pin for each column feeds
+them. The SRAM clock pins must lead the register mean by 0.92 to 3.37 ns at
+the slow corner.
+
+Up to run 20 the builder made one tree over the whole die, with the SRAMs
+of each column on a tree of their own. Some of its nets joined points in
+two lane bands of one column, and the router took them round the column's
+end: in run 20 three such nets above lane 2's flops had 1,417 to 1,648 um
+of routed wire for spans of about 330 um, and those flops arrived at up to
+3.511 ns against 2.838 ns at placement. The east SRAM tree crossed the
+column in the same way. Of the tree's driver-to-load connections, 26 had
+both of their straight routes across a bank in run 20 and none in run 21.
 
 The 3.0 ns cap is the only requirement on the SRAM clock pins, and the lead
 window is derived from the slack of the SRAM paths. A larger lead takes time
@@ -565,17 +589,16 @@ On the worst hold paths of run 13 it is 0.66 to 1.03 ns at the slow corner and
 0.27 to 0.47 ns at the fast corner, where the hold slack is smallest.
 
 The routed lead of run 13 was 0.811 to 1.079 ns at the slow corner, with 12
-of the 40 pins below 0.92 ns. Their own input paths are longer than the
-binding one, so every SRAM path met sign-off's setup and hold there (lane
-1's tap bank kept 0.133 ns of fast hold slack at a lead of 0.811 ns). In
-run 17 the lead is 0.812 to 1.227 ns, and 5 pins are below 0.92 ns: B_CLK
-and B_BIST_CLK of the lane 2 and lane 3 tap banks and B_CLK of the lane 2
-history bank. All five hang on the east SRAM leaf net, whose lead was
-1.028 ns after placement and lost 0.216 ns in routing, and sign-off's setup
-and hold passed on every SRAM path there too. The tree gives no way to
-raise the lead: the SRAM branches already hang from the earliest point of
-the trunk and have no delay stage to remove. The window is not met, and the
-miss stays open.
+of the 40 pins below 0.92 ns, and that of run 20 0.763 to 1.267 ns, with 10
+below, all on the east SRAM tree that crossed the column. Sign-off's setup
+and hold passed on every SRAM path in both. In run 21, with the region
+trees, the lead is 1.408 to 1.799 ns and every pin is inside the window;
+the insertion delay is 2.824 ns, the flops arrive at 2.269 to 2.824 ns
+(mean 2.533 ns) and the port registers at 2.618 to 2.824 ns, so 21 of the
+92 lie under 2.7 ns (the project's clock check on the routed slow
+parasitics, all four modes). At placement the tree gave 2.482 to 2.938 ns
+(mean 2.665 ns) and a lead of 1.303 to 1.749 ns; routed, the flop mean came
+out 0.132 ns earlier.
 
 12 Size
 =======

@@ -9,64 +9,63 @@ and basis terms. The block has full scan, clock gating, memory BIST and an IEEE 
 size is about 78,000 logic cells at four lanes (the first plan of 32,000 was corrected after trial
 synthesis), against a ceiling of 156,000.
 
-![routed layout, run 20](runs/20_routed.png)
+![routed layout, run 21](runs/21_routed.png)
 
-**The design is not signed off.** Release 1.0 goes out from run 20: one `make signoff THREADS=8
-SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at commit 67e325c, which gave `SIGNOFF FAIL` with 28
-checks passed and `clocks` failed on port skew alone (`runs/20_release.rst`). The project's clock check
-also fails, on insertion delay and SRAM clock lead. Every figure below comes from that run unless another
-is named. The commits after 67e325c change records and documents, and add one ECO step (e94b44e) that no
-flow run has carried yet.
+**`echo_canceller` is signed off.** Run 21, one `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an
+empty build folder at commit 81880a2, gave `SIGNOFF PASS` with 29 checks passed, and every project check
+passed (`runs/21_signoff_pass.rst`). Release 1.0 goes out from run 21's database, with the hand-off views
+written again from it at commit 5b73ded, whose flow differs from 81880a2 only in the hand-off constraint
+generator and its read-back. Every figure below comes from run 21 unless another is named. The commits
+after 81880a2 change that generator, records, documents and the pending list.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
 asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
 (53.9% utilization at global placement).
 
-| Target | Limit | Measured, run 20 | Status |
+| Target | Limit | Measured, run 21 | Status |
 |---|---|---|---|
 | Throughput | 256 cycles per sample per channel | 256 | met (signoff bench) |
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.94% lines, 99.45% branches | met |
-| Mutants caught | signoff mutants | 86.7%, 90.0% in control | met |
-| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.136 ns | met (signoff slack) |
-| Hold, every mode and corner | slack >= 0 | +0.031 ns (fast corner) | met |
-| Port budgets | input and output slack >= 0 | inputs +0.649 ns, outputs +0.905 ns | met |
+| Mutants caught | signoff mutants | 86.7%, 90.0% in control | met (6 survivors listed below) |
+| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.053 ns | met (signoff slack) |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns (fast corner) | met |
+| Port budgets | input and output slack >= 0 | inputs +0.764 ns, outputs +0.338 ns | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | met (signoff electrical) |
-| Port registers near the mean | 0.5 ns at the slow corner | 0.657 ns at `out_q[15]` | **open** (signoff clocks) |
-| Clock-pin slew at typical | 150 ps | 96.6 ps | met |
-| Insertion delay | at most 3.0 ns | 3.511 ns | **open** (own clock check) |
-| SRAM clock lead | 0.92 to 3.37 ns | 0.763 to 1.267 ns, 10 of 40 pins short | **open** (own clock check) |
-| Port registers' arrival | 2.70 to 2.85 ns | 2.656 to 3.277 ns, 18 of 92 outside | open (printed, not failed) |
-| Die area | at most 4,080,000 um2 | 4,079,433 um2 | met |
+| Port registers near the mean | 0.5 ns at the slow corner | 0.277 ns | met (signoff clocks) |
+| Clock-pin slew at typical | 150 ps | 120.5 ps | met |
+| Insertion delay | at most 3.0 ns | 2.824 ns | met (own clock check) |
+| SRAM clock lead | 0.92 to 3.37 ns | 1.408 to 1.799 ns | met (own clock check) |
+| Port registers' arrival | 2.70 to 2.85 ns | 2.618 to 2.824 ns, 21 of 92 early | open (printed, not failed) |
+| Die area | at most 4,080,000 um2 | 4,079,430 um2 | met |
 | Logic cells | at most 156,000 | 78,311 | met (signoff size) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
 | DRC (main rules), LVS, antennas, equivalence | clean | pass | met |
-| Extra DRC rules | | not run on run 20; on run 18's layout it had not ended after 3 h | open |
-| Static IR drop | 1.6% | 0.582% (VDD) | met (signoff ir) |
-| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | 8.73 mV; 0.86 of it (Metal1) | met (own check) |
+| Extra DRC rules | | 37 tables clean on run 20's layout; extra-rule deck unfinished | open |
+| Static IR drop | 1.6% | 0.617% (VDD) | met (signoff ir) |
+| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | 9.26 mV; 0.87 of it (Metal1) | met (own check) |
 | Scan shift, reset X-check, floorplan and scan targets, LVS netlist form | pass | pass | met (own checks) |
-| Power, peak workload window | | 181.2 mW at the typical corner | measured |
+| Power, peak workload window | | 177.8 mW at the typical corner | measured |
 
 The block is one flat level, so sign-off's timing is already flat, with the SRAMs by their Liberty views.
 
+The clock tree is built region by region: the bank columns block the clock's lower layers, so each lane
+band, the residual band and the spine between the columns get trees of their own, fed from a trunk up the
+spine (`doc/specification.rst`, section 11). Run 20's single tree routed three nets round a column's end,
+which gave 3.511 ns of insertion and a port skew of 0.657 ns.
+
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
-
-- Port skew (sign-off): `u_east_tx.out_q[15]` is clocked 0.657 ns after the mean at the slow corner. The
-  register hangs on an ordinary leaf behind a tree level that climbs 325 um north and comes back. The ECO
-  step of e94b44e, which moves a late port register onto a nearby port stage net, moved it and 14 more in
-  a trial on run 18's database but has not been through a flow run.
-- Insertion delay (own check): 3.511 ns in lanes 2 and 3, through the same detours, where repair buffers
-  sit on the clock nets. The tree needs its level placement or clustering bounded; no run has tried that.
-- SRAM clock lead (own check): 10 of the 40 pins, all on the east SRAM leaf net, lead the flop mean by
-  0.763 to 0.912 ns against 0.92 ns. Sign-off's setup and hold pass on every SRAM path.
-- Port registers outside 2.70 to 2.85 ns: 18 of 92. The clock check prints this without failing on it.
-- The hand-off SDC counts port delays from the mean arrival without the derate, so its input slack reads
-  0.123 ns better than the project's constraints in func (run 18).
-- The extra DRC rules ran on run 18's GDS from 09:43 and had not ended after three hours; they last
-  passed in run 07.
+- Port registers' arrival: 21 of the 92 arrive at 2.618 to 2.70 ns, under the specification's 2.70 to
+  2.85 ns window, so the chip's registers balanced to 3.0 ns lie 0.18 to 0.38 ns after them rather than
+  0.15 to 0.30 ns. The clock check prints this without failing; sign-off's port skew and every port budget
+  pass.
+- Extra DRC rules (not part of sign-off at this size): on run 20's GDS the kit's 37 rule tables ended with
+  no marker in 97 minutes, and the extra-rule deck had not ended when it was stopped after 2 h 49 min. The
+  same run on run 21's GDS started at 18:18 UTC and had not ended at landing (`runs/21_signoff_pass.rst`).
+- Six mutants survive sign-off's mutant runs (4 in the whole design, 2 in the control logic), above the
+  thresholds; no better test has been written for them yet. Sign-off lists them.
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
   sign-off's lvs check, which passes, reads it.
 
