@@ -15,7 +15,9 @@ synthesis), against a ceiling of 156,000.
 empty build folder at commit 81880a2, gave `SIGNOFF PASS` with 29 checks passed, and every project check
 passed (`runs/21_signoff_pass.rst`). Release 1.0 goes out from run 21's database, with the hand-off views
 written again from it at commit 5b73ded, whose flow differs from 81880a2 only in the hand-off constraint
-generator and its read-back. Every figure below comes from run 21 unless another is named. The commits
+generator and its read-back. There, with run 21's figures recorded (commit 8dbd4e7), `signoff run
+signoff/echo_canceller.toml --release` gave `SIGNOFF PASS` with 30 checks passed. Every figure below comes
+from run 21 unless another is named. The commits
 after 81880a2 change that generator, records, documents and the pending list.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
@@ -63,7 +65,7 @@ which gave 3.511 ns of insertion and a port skew of 0.657 ns.
   pass.
 - Extra DRC rules (not part of sign-off at this size): on run 20's GDS the kit's 37 rule tables ended with
   no marker in 97 minutes, and the extra-rule deck had not ended when it was stopped after 2 h 49 min. The
-  same run on run 21's GDS started at 18:18 UTC and had not ended at landing (`runs/21_signoff_pass.rst`).
+  same run on run 21's GDS started at 18:18 UTC; at 18:52 11 of its 37 tables had ended without a marker (`runs/21_signoff_pass.rst`).
 - Six mutants survive sign-off's mutant runs (4 in the whole design, 2 in the control logic), above the
   thresholds; no better test has been written for them yet. Sign-off lists them.
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
