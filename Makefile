@@ -35,9 +35,9 @@ mkdir -p $(LOGS) $(REPORTS) && source <(grep -E "^export [A-Za-z_][A-Za-z0-9_]*=
 	  echo "$(2) $$((SECONDS - start)) s" >> $(LOGS)/stage_times.txt
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds handoff image signoff
+.PHONY: all synth floorplan place cts grt route eco final gds handoff image signoff views-built views integration-tables
 .PHONY: flow-ci vars clean-flow report-place FORCE
-.PHONY: do-synth do-scan do-floorplan do-pdn do-global-place do-stitch do-resize do-detail-place do-image
+.PHONY: do-synth do-scan do-floorplan do-pdn do-global-place do-stitch do-spares do-resize do-detail-place do-image
 .PHONY: do-cts do-clock-branches do-cts-repair do-global-route do-detail-route do-fill do-eco do-eco-size do-final
 .PHONY: do-gds do-handoff do-route-image
 
@@ -109,20 +109,23 @@ do-pdn:
 	$(call stage,pdn,2_3_floorplan_pdn)
 
 # ------------------------------------------------------------------------------
-# Placement: global, scan stitching, repair, detailed
+# Placement: global, scan stitching, spare cells, repair, detailed
 # ------------------------------------------------------------------------------
 
 place: $(STAMPS)/detail-place
 
 $(eval $(call keyed,global-place,pdn,flow/global_place.tcl $(COMMON),$(RESULTS)/3_1_place_gp.odb))
 $(eval $(call keyed,stitch,global-place,flow/scan_stitch.tcl $(COMMON),$(RESULTS)/3_2_place_scan.odb))
-$(eval $(call keyed,resize,stitch,flow/resize.tcl $(COMMON),$(RESULTS)/3_3_place_resized.odb))
+$(eval $(call keyed,spares,stitch,flow/spare_cells.tcl $(CLOCKING),$(RESULTS)/3_2_place_spares.odb))
+$(eval $(call keyed,resize,spares,flow/resize.tcl $(COMMON),$(RESULTS)/3_3_place_resized.odb))
 $(eval $(call keyed,detail-place,resize,flow/detail_place.tcl $(COMMON),$(RESULTS)/3_place.odb))
 
 do-global-place:
 	$(call stage,global_place,3_1_place_gp)
 do-stitch:
 	$(call stage,scan_stitch,3_2_place_scan)
+do-spares:
+	$(call stage,spare_cells,3_2_place_spares)
 do-resize:
 	$(call stage,resize,3_3_place_resized)
 do-detail-place:
@@ -183,7 +186,7 @@ gds: $(STAMPS)/gds
 $(eval $(call keyed,eco,fill,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_1_eco.odb))
 $(eval $(call keyed,eco-size,eco,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_2_eco.odb))
 $(eval $(call keyed,final,eco-size,flow/final.tcl $(COMMON),$(RESULTS)/6_final.odb))
-$(eval $(call keyed,gds,final,$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt,$(RESULTS)/6_final.gds))
+$(eval $(call keyed,gds,final,$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt flow/gds_dates.py,$(RESULTS)/6_final.gds))
 
 # Two ECO rounds, each on the database and extraction of the one before
 do-eco:
@@ -193,10 +196,13 @@ do-eco-size:
 do-final:
 	$(call stage,final,6_2_final)
 
-# KLayout streams the DEF with the kit's cell and SRAM views
+# KLayout streams the DEF with the kit's cell and SRAM views. Its writer
+# stamps the time into the stream, so the dates are then fixed, and a
+# rebuild from the same commit gives the same file.
 do-gds:
 	rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 	start=$$SECONDS && $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_3_gds.log && \
+	  python3 flow/gds_dates.py $(RESULTS)/6_final.gds | tee -a $(LOGS)/6_3_gds.log && \
 	  echo "6_3_gds $$((SECONDS - start)) s" >> $(LOGS)/stage_times.txt
 
 # ------------------------------------------------------------------------------
@@ -223,6 +229,40 @@ do-handoff:
 	  $(call stage,handoff_sdc_check,7_6_handoff_sdc_check_$$mode) || exit 1; \
 	done
 	$(call stage,handoff_lvs,7_7_handoff_lvs)
+
+# The release's views as committed in views/: small ones as written, large
+# ones by gzip -n, which stores no name or date, and the GDS and SPEF by size
+# and sha256. Sign-off compares them with the committed copies ([[rebuilt]]
+# in its configuration). make views copies them into views/.
+VIEWS_BUILT := build/views
+VIEW_FILES   = echo_canceller.lef echo_canceller_slow.lib echo_canceller_fast.lib \
+               $(foreach mode,$(MODES),echo_canceller_$(mode).sdc)
+VIEW_PACKED := 6_final.v echo_canceller_lvs.v echo_canceller_lvs.cdl
+VIEW_HASHED := 6_final.gds 6_final_slow.spef 6_final_fast.spef
+
+views-built:
+	rm -rf $(VIEWS_BUILT)
+	mkdir -p $(VIEWS_BUILT)
+	cd $(HANDOFF) && cp $(VIEW_FILES) $(CURDIR)/$(VIEWS_BUILT)/
+	for file in $(VIEW_PACKED); do \
+	  gzip -n -9 -c $(HANDOFF)/$$file > $(VIEWS_BUILT)/$${file/6_final/echo_canceller}.gz || exit 1; \
+	done
+	cd $(HANDOFF) && for file in $(VIEW_HASHED); do \
+	  printf "%s %12d %s\n" $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file || exit 1; \
+	done > $(CURDIR)/$(VIEWS_BUILT)/MANIFEST
+
+views: views-built
+	cp $(VIEWS_BUILT)/* views/
+
+# Integration notes with the outline, pin and tap tables made again from the
+# final database. Sign-off compares them with the committed notes.
+DOC_BUILT := build/doc
+
+integration-tables:
+	mkdir -p $(DOC_BUILT)
+	PIN_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/pin_table.tcl > $(DOC_BUILT)/tables.txt
+	python3 scripts/integration_tables.py --doc doc/integration.rst --tables $(DOC_BUILT)/tables.txt \
+	  --out $(DOC_BUILT)/integration.rst
 
 # Picture of the routed design
 image: $(STAMPS)/route-image
@@ -258,7 +298,7 @@ $(addprefix timing-,$(MODES)): timing-%: vars
 flow-ci: export FLOW_STRICT = 1
 flow-ci:
 	$(MAKE) synth
-	$(MAKE) vars do-scan do-floorplan do-pdn do-global-place do-stitch
+	$(MAKE) vars do-scan do-floorplan do-pdn do-global-place do-stitch do-spares
 
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and the views, sign-off, the own checks
@@ -275,6 +315,7 @@ SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 # of them does.
 signoff:
 	$(MAKE) gds handoff image
+	$(MAKE) views-built integration-tables
 	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) ir-maps || status=1; \

@@ -618,3 +618,63 @@ The planned size is therefore corrected to about 78,000 logic cells at
 ``LANES = 4``, the count that trial synthesis and the pipelined RTL give,
 and the specification's ceiling is twice that, 156,000 cells. Run 13 counted
 78,311 logic cells at sign-off.
+
+13 Spare cells
+==============
+
+The layout holds groups of unused cells so that a later change can be made
+in the metal and via layers alone. Each group can build a small patch, and
+its cells are listed in the next table.
+
+================== ====== ============================================
+Cell               Number Use
+================== ====== ============================================
+sg13g2_inv_1       2      inversion
+sg13g2_inv_4       1      inversion with drive
+sg13g2_nand2_1     2      NAND2
+sg13g2_nor2_1      2      NOR2
+sg13g2_a21oi_1     1      AND-OR-invert
+sg13g2_o21ai_1     1      OR-AND-invert
+sg13g2_mux2_1      1      MUX2
+sg13g2_xor2_1      1      XOR2
+sg13g2_xnor2_1     1      XNOR2
+sg13g2_buf_2       1      buffer
+sg13g2_buf_8       1      strong buffer for a long patch net
+sg13g2_tiehi       1      constant 1 for a patch
+sg13g2_tielo       1      constant 0 for a patch
+sg13g2_sdfrbp_1    2      flop with reset and scan
+sg13g2_tielo       4      ties the group's inputs low
+sg13g2_tiehi       1      ties the flops' RESET_B high
+================== ====== ============================================
+
+Every input of a spare gate is tied low, and so are the flops' D, SCD and
+SCE. Each tie cell drives at most eight pins, the kit's fanout limit. The
+outputs are left open. The spare flops hang on ``clk`` in the tree of their
+region, so a patch that uses one needs no new clock wire, and they lie on no
+scan chain. The spare gates, their tie cells and tie nets carry dont_touch,
+so that no later stage removes or resizes them. The spare flops carry none,
+because the tree builder stops on a dont_touch sink.
+
+The groups are placed after global placement. Each clock region of section
+11 is cut into tiles of about 250 um, and every tile that holds at least 200
+cells gets a group at the centre of its cells. One more group stands at the
+centre of each side's port registers (north ``ref_*``, west ``rx_*``, east
+``out_*``) and of the TAP. Every register must lie within 300 um of a group,
+measured along x plus y. A patch net then runs at most about 600 um there and
+back, about 0.1 pF and 65 ps of wire at the flow's wire estimates, which the
+spare sg13g2_buf_8 drives well within the slew limit. The floorplan check
+counts the complete groups of each region, port side and the TAP, fails on
+any without one, and measures the reach.
+
+A cell is named ``spare_<region>_<group>_<function>_<index>``, for example
+``spare_lane2_1_nand2_0``, where the region is ``lane0`` to ``lane3``,
+``residual``, ``spine``, ``north``, ``west``, ``east`` or ``tap``. A tie cell
+of a group's inputs is named ``spare_<region>_<group>_lowtie_<index>`` or
+``..._hightie_<index>``, and its net drops the ``tie``.
+
+A metal-only change takes the spares nearest to the registers that it
+touches. Each input that the patch uses is taken off its tie net and joined
+to the patch's driver, and the output is joined to the patch's load. The
+routed database is edited, the changed nets are routed again incrementally,
+and the sign-off configuration of that change holds the base layers of this
+release's database with its frozen check, listing the used spares as changed.

@@ -115,6 +115,15 @@ export PLACE_DENSITY       = 0.60
 export TIE_SEPARATION      = 0
 export TNS_END_PERCENT     = 100
 
+# Spare cells: a group in every tile of about 250 um of each clock region
+# that holds at least 200 cells, and one beside each side's port registers
+# and the TAP (flow/spare_cells.tcl). The floorplan check holds every
+# register within 300 um of a group.
+export SPARE_TILE        = 250
+export SPARE_MIN_CELLS   = 200
+export SPARE_TIE_FANOUT  = 8
+export SPARE_REACH       = 300
+
 # Setup sizing after placement keeps a margin for the tree and the routes
 export PLACE_SETUP_MARGIN  = 0.20
 export MAX_UTILIZATION     = 75
@@ -171,8 +180,12 @@ export CTS_LATE_CEILING  = 2.75
 export CTS_REHANG_RADIUS = 250
 export CTS_REHANG_ROUNDS = 3
 
-# Port registers on late branches (ns)
+# Port registers on late branches (ns). Routed arrivals come out earlier
+# than placement's (run 21: port registers placed at 2.705 to 2.845 ns,
+# routed at 2.618 to 2.824 ns), so the tree aims them this much later than
+# the window, and the ECO trims them on the routed arrivals.
 export CTS_PORT_WINDOW    = 2.70 2.85
+export CTS_PORT_OFFSET    = 0.05
 export CTS_PORT_ROUNDS    = 8
 export CTS_PORT_CELL      = sg13g2_buf_2
 export CTS_PORT_SLOW_CELL = sg13g2_dlygate4sd1_1

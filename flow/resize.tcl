@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 3_2_place_scan.odb
+load_stage 3_2_place_spares.odb
 set_routing
 use_parasitics placement
 

@@ -40,8 +40,8 @@ set keepout_um            2.0
 set pin_blockage_reach_um 10.0
 
 # The outline holds the scan netlist's cells and the macros at 54%, so cells
-# that placement and repair add (named placeN, fanoutN and so on) are counted
-# apart. Two points cover the drift between syntheses and still catch an
+# that placement and repair add (named placeN, fanoutN and so on) and the
+# spare cells are counted apart. Two points cover the drift between syntheses and still catch an
 # outline left unchanged after a change of LANES (about 8 points).
 set utilization_tolerance 2.0
 
@@ -82,6 +82,9 @@ set pin_plan {
 # Design and settings
 # ------------------------------------------------------------------------------
 
+if { ![info exists ::env(FLOW_HOME)] } {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
 set design_path $::env(FLOORPLAN_DB)
 set config_path $::env(FLOW_CONFIG)
 
@@ -92,6 +95,9 @@ if { [file extension $design_path] eq ".def" } {
   read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
   read_def $design_path
 } else {
+  # Liberty gives the timing graph that finds the port registers
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
   read_db $design_path
 }
 set block [ord::get_db_block]
@@ -132,7 +138,7 @@ result aspect [expr { abs($aspect - $aspect_target) <= $aspect_tolerance }] \
 set cell_area  0.0
 set added_area 0.0
 set macro_area 0.0
-set added_names {^(place|fanout|split|rebuffer|wire|max_cap|max_length|hold|gain|clkbuf|clkload|input|output)[0-9]+$}
+set added_names {^((place|fanout|split|rebuffer|wire|max_cap|max_length|hold|gain|clkbuf|clkload|input|output)[0-9]+|spare_.*)$}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
@@ -428,7 +434,7 @@ set registers [dict create]
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [is_flop $master] } {
+  if { [is_flop $master] && ![string match spare_* [$inst getName]] } {
     dict set registers [$inst getName] [clock_root $inst]
     if { ![master_has $master SCD] } {
       lappend unscanned [$inst getName]
@@ -496,6 +502,191 @@ result scan_balance [expr { $clk_intact && $spread <= 1 }] \
 set missing [expr { [dict size $registers] - [dict size $on_chain] }]
 result scan_coverage [expr { [llength $unscanned] == 0 && $missing == 0 && [dict size $registers] > 0 }] \
   "[dict size $on_chain] of [dict size $registers] registers on a chain, [llength $unscanned] without a scan input"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Regions as the clock tree has them: each lane's band between its tap and
+# history banks, the residual band under the lowest banks, and the spine
+# between the columns. The port sides and the TAP each need a group within
+# the reach of their registers' centre.
+set spare_functions {inv nand2 nor2 aoi21 oai21 mux2 xor2 xnor2 buf tiehi tielo flop}
+set reach [setting SPARE_REACH]
+
+set regions {}
+set west_edge ""
+set east_edge ""
+set residual_top ""
+dict for { name inst } $banks {
+  set box [$inst getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
+  if { [regexp {^gen_lane\[(\d+)\]\.u_lane\.u_(tap|history)_bank} $name -> lane kind] } {
+    dict set lane_banks $lane $kind [list $x0 $y0 $x1 $y1]
+  } else {
+    set residual_top [expr { $residual_top eq "" ? $y0 : min($residual_top, $y0) }]
+  }
+  if { $x0 < [microns [$core xMin]] + $edge_tolerance_um + 1.0 } {
+    set west_edge [expr { $west_edge eq "" ? $x1 : max($west_edge, $x1) }]
+  } else {
+    set east_edge [expr { $east_edge eq "" ? $x0 : min($east_edge, $x0) }]
+  }
+}
+if { [info exists lane_banks] && $residual_top ne "" && $west_edge ne "" && $east_edge ne "" } {
+  foreach lane [lsort -integer [dict keys $lane_banks]] {
+    if { [dict size [dict get $lane_banks $lane]] != 2 } {
+      continue
+    }
+    lassign [dict get $lane_banks $lane tap] tx0 ty0 tx1 ty1
+    lassign [dict get $lane_banks $lane history] hx0 hy0 hx1 hy1
+    lappend regions [list lane$lane [expr { min($tx0, $hx0) }] [expr { min($ty1, $hy1) }] \
+                       [expr { max($tx1, $hx1) }] [expr { max($ty0, $hy0) }]]
+  }
+  lappend regions [list residual [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] $residual_top]
+  lappend regions [list spine $west_edge $residual_top $east_edge [microns [$die yMax]]]
+}
+
+# Groups by name: spare_REGION_GROUP_FUNCTION_INDEX
+set spare_total 0
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] } {
+    continue
+  }
+  incr spare_total
+  if { ![regexp {^spare_([a-z]+[0-9]*)_([0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> region group function index] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend spare_groups "${region}_$group" [list $function [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+
+set complete [dict create]
+foreach key [dict keys $spare_groups] {
+  set cells [dict get $spare_groups $key]
+  set functions [lsort -unique [lmap cell $cells { lindex $cell 0 }]]
+  set buffers [lsort -unique [lmap cell $cells { expr { [lindex $cell 0] eq "buf" ? [lindex $cell 1] : [continue] } }]]
+  set lacking [lmap function $spare_functions { expr { $function in $functions ? [continue] : $function } }]
+  if { [llength $lacking] || [llength $buffers] < 2 } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set sum_x [expr { $sum_x + [lindex $cell 2] }]
+    set sum_y [expr { $sum_y + [lindex $cell 3] }]
+  }
+  dict set complete $key [list [expr { $sum_x / [llength $cells] }] [expr { $sum_y / [llength $cells] }] [llength $cells]]
+}
+
+proc register_centre { cells } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  return [list [microns [expr { round($sum_x / [llength $cells]) }]] [microns [expr { round($sum_y / [llength $cells]) }]]]
+}
+
+set region_lines {}
+set lacking_regions {}
+if { ![string is double -strict $reach] } {
+  lappend lacking_regions "SPARE_REACH is not set"
+} elseif { [llength $regions] == 0 } {
+  lappend lacking_regions "the banks give no regions"
+}
+foreach region $regions {
+  lassign $region name x0 y0 x1 y1
+  set count 0
+  dict for { key centre } $complete {
+    lassign $centre x y
+    if { [string match ${name}_* $key] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      incr count
+    }
+  }
+  lappend region_lines "$name $count"
+  if { $count == 0 } {
+    lappend lacking_regions $name
+  }
+}
+
+# The port sides and the TAP need the netlist's timing graph, which a DEF
+# read over LEFs alone does not give
+set sides {north ref_* west rx_* east out_* tap u_tap.*}
+foreach { side pattern } $sides {
+  set count 0
+  if { [string is double -strict $reach] && [file extension $design_path] ne ".def" } {
+    if { $side eq "tap" } {
+      set cells [get_cells -quiet -hierarchical $pattern]
+    } elseif { $side eq "east" } {
+      set cells [get_fanin -to [get_ports $pattern] -startpoints_only -flat -only_cells]
+    } else {
+      set cells [get_fanout -from [get_ports $pattern] -endpoints_only -flat -only_cells]
+    }
+    set cells [lmap cell $cells { expr { [get_property $cell is_hierarchical] ? [continue] : $cell } }]
+    if { [llength $cells] } {
+      lassign [register_centre $cells] side_x side_y
+      dict for { key centre } $complete {
+        lassign $centre x y
+        if { [string match ${side}_* $key] && abs($x - $side_x) + abs($y - $side_y) <= $reach } {
+          incr count
+        }
+      }
+    }
+  }
+  lappend region_lines "$side $count"
+  if { $count == 0 } {
+    lappend lacking_regions $side
+  }
+}
+
+set logic_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![$master isFiller] && [$master getType] eq "CORE" && ![string match spare_* [$inst getName]] } {
+    incr logic_count
+  }
+}
+set share [expr { $logic_count > 0 ? 100.0 * $spare_total / $logic_count : 0.0 }]
+result spare_groups [expr { [llength $lacking_regions] == 0 }] \
+  [format "%d spare cells (%.2f%% of %d cells), %d complete groups; by region: %s%s" \
+    $spare_total $share $logic_count [dict size $complete] [join $region_lines ", "] \
+    [expr { [llength $lacking_regions] ? "; no group in [join $lacking_regions {, }]" : "" }]]
+
+# Every register within the reach of a complete group (um, along x and y)
+set farthest 0.0
+set farthest_name ""
+set centres [dict values $complete]
+foreach inst [$block getInsts] {
+  if { ![is_flop [$inst getMaster]] || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+    if { $nearest eq "" || $distance < $nearest } {
+      set nearest $distance
+    }
+  }
+  if { $nearest eq "" } {
+    set farthest inf
+    set farthest_name [$inst getName]
+    break
+  }
+  if { $nearest > $farthest } {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+result spare_reach [expr { [string is double -strict $reach] && $farthest ne "inf" && $farthest <= $reach }] \
+  [format "farthest register %s, %s um from a spare group (at most %s um)" $farthest_name \
+    [expr { [string is double -strict $farthest] ? [format %.1f $farthest] : $farthest }] $reach]
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -6,15 +6,15 @@ CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/echo_canceller/base
 SCAN_DB       ?= $(CHECK_RESULTS)/3_2_place_scan.odb
 CLOCK_DB      ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_SPEF    ?= $(CHECK_RESULTS)/6_final_slow.spef
-FLOORPLAN_DB  ?= $(CHECK_RESULTS)/3_2_place_scan.odb
+FLOORPLAN_DB  ?= $(CHECK_RESULTS)/3_2_place_spares.odb
 IR_DIR        ?= build/signoff/echo_canceller/ir
 IR_MAPS_DIR   ?= $(CHECK_RESULTS)/handoff/ir_maps
 IR_MAPS_NOTE  ?= commit $(shell git describe --always --dirty)
 HANDOFF_VIEWS ?= $(CHECK_RESULTS)/handoff
 CHECKS        := build/checks
 
-.PHONY: checks check-model check-floorplan check-floorplan-bad check-scan-shift check-scan-shift-cut
-.PHONY: check-clock-tree check-clock-tree-late check-clock-tree-sram-late check-ir-scaled check-ir-scaled-bad ir-maps ir-maps-missing
+.PHONY: checks check-model check-floorplan check-floorplan-bad check-floorplan-spares check-scan-shift check-scan-shift-cut
+.PHONY: check-clock-tree check-clock-tree-late check-clock-tree-sram-late check-clock-tree-port-late check-ir-scaled check-ir-scaled-bad ir-maps ir-maps-missing
 .PHONY: check-lvs-netlists check-lvs-netlists-bad check-handoff-lef-bad check-handoff-sdc-bad
 
 # ------------------------------------------------------------------------------
@@ -40,9 +40,21 @@ check-floorplan-bad:
 	cat $(CHECKS)/floorplan_bad.log; \
 	test $$status -eq 1 && \
 	for name in aspect utilization outline_settings bank_placement keepouts pin_sides \
-	            clock_pin routing_layers scan_chains scan_balance scan_coverage; do \
+	            clock_pin routing_layers scan_chains scan_balance scan_coverage \
+	            spare_groups spare_reach; do \
 	  grep -q "^FAIL $$name:" $(CHECKS)/floorplan_bad.log || { echo "planted fault $$name not reported"; exit 1; }; \
 	done
+
+# Passes only when the placed design without lane 2's spare group is seen to
+# fail spare_groups on that region
+check-floorplan-spares:
+	@mkdir -p $(CHECKS)
+	SPARE_DB=$(FLOORPLAN_DB) SPARE_OUT=$(CHECKS)/spares_dropped.odb \
+	  openroad -exit -no_init -no_splash tests/cases/drop_spares.tcl
+	status=0; FLOORPLAN_DB=$(CHECKS)/spares_dropped.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECKS)/floorplan_spares.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|Floorplan)" $(CHECKS)/floorplan_spares.log; \
+	test $$status -eq 1 && grep -q "^FAIL spare_groups: .*no group in lane2$$" $(CHECKS)/floorplan_spares.log
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -83,6 +95,17 @@ check-clock-tree-sram-late:
 	  > $(CHECKS)/clock_tree_sram_late.log 2>&1 || status=$$?; \
 	grep -E "^(FAIL|Insertion|SRAM lead)" $(CHECKS)/clock_tree_sram_late.log; \
 	test $$status -ne 0 && grep -qE "^FAIL SRAM lead: ([0-9]+) of \1 pins" $(CHECKS)/clock_tree_sram_late.log
+
+# Passes only when port registers made 0.35 ns late are seen to fail the port
+# window, every one of them
+check-clock-tree-port-late:
+	@mkdir -p $(CHECKS)
+	status=0; CLOCK_DB=$(CLOCK_DB) CLOCK_MODES=func CLOCK_SDC=tests/cases/clock_tree_port_late.sdc \
+	  CLOCK_OUT=$(CHECKS)/clock_tree_port_late FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl \
+	  > $(CHECKS)/clock_tree_port_late.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|Insertion|Port registers)" $(CHECKS)/clock_tree_port_late.log; \
+	test $$status -ne 0 && grep -qE "^FAIL port registers: ([0-9]+) of \1 outside" $(CHECKS)/clock_tree_port_late.log
 
 # ------------------------------------------------------------------------------
 # Current density and static drop at 1.25 times peak power

@@ -9,7 +9,7 @@ mkdir -p build/constraints build/signoff
 
 THREADS=8
 CONFIG=signoff/echo_canceller.toml
-PLACED=build/flow/results/ihp-sg13g2/echo_canceller/base/3_2_place_scan.odb
+PLACED=build/flow/results/ihp-sg13g2/echo_canceller/base/3_2_place_spares.odb
 
 # ------------------------------------------------------------------------------
 # Steps
@@ -54,7 +54,8 @@ floorplan_faults() {
   fi
   local name
   for name in aspect utilization outline_settings bank_placement keepouts pin_sides \
-              clock_pin routing_layers scan_chains scan_balance scan_coverage; do
+              clock_pin routing_layers scan_chains scan_balance scan_coverage \
+              spare_groups spare_reach; do
     if ! grep -q "^FAIL $name:" "$log"; then
       echo "planted fault $name was not reported"
       return 1
@@ -119,6 +120,7 @@ step function        30 verdict build/constraints/function.log "$CONFIG" -j "$TH
 step flow            90 make flow-ci
 step early           20 verdict build/constraints/early.log "$CONFIG" -j "$THREADS" --early "$PLACED"
 step floorplan        5 floorplan_check
+step spare_faults     5 make check-floorplan-spares
 step scan_shift      10 make check-scan-shift
 
 echo "$passed passed, $failed failed"
