@@ -101,8 +101,11 @@ for { set round 1 } { $round <= $::env(CTS_REHANG_ROUNDS) } { incr round } {
 }
 lappend report_lines "" "After late leaves" {*}[arrival_summary $port_pins]
 
-# Port registers: late branches, one group of pins on a leaf net at a time
+# Port registers: late branches, one group of pins on a leaf net at a time,
+# aimed at the window shifted by the routed tree's offset
 lassign $::env(CTS_PORT_WINDOW) port_low port_high
+set port_low [expr { $port_low + $::env(CTS_PORT_OFFSET) }]
+set port_high [expr { $port_high + $::env(CTS_PORT_OFFSET) }]
 for { set round 1 } { $round <= $::env(CTS_PORT_ROUNDS) } { incr round } {
   set delayed [delay_port_registers $port_pins $port_low $port_high port_$round]
   puts "Port branch round $round: $delayed groups"

@@ -406,6 +406,30 @@ proc rehang_late_port_registers { port_pins low high radius } {
   return $moved
 }
 
+# A port register group that the routed tree clocks before the window, on a
+# net with no port stage, gets a stage that trimming then sizes. Placement's
+# estimate put such groups inside the window, and routing brought 21 of the
+# 92 registers in at 2.618 to 2.70 ns (run 21).
+proc delay_early_port_registers { port_pins low cell } {
+  set block [ord::get_db_block]
+  set delayed 0
+  dict for { net group } [group_by_net [lmap name $port_pins { get_pins $name }]] {
+    set driver [[$block findNet $net] getFirstOutput]
+    if { $driver != "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap pin $group { arrival $pin }]]
+    if { $earliest >= $low } {
+      continue
+    }
+    puts [format "Early port registers on %s: %d from %.3f ns" $net [llength $group] $earliest]
+    insert_stage $net $group $cell port_eco
+    incr delayed
+  }
+  puts "Early port register groups delayed: $delayed"
+  return $delayed
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -427,16 +451,18 @@ proc eco_round { round } {
   global_route -start_incremental
 
   # The first round trims the clock on the routed arrivals: slow clock
-  # sinks get a stage, late port registers join a port stage, the port
-  # register stages move into their window, and registers that capture a
-  # failing path get one stage in front. Both rounds size port stages whose
-  # clock pins are over the slew limit, the second on the wires of the first.
+  # sinks get a stage, late port registers join a port stage, early ones
+  # get one, the port register stages move into their window, and registers
+  # that capture a failing path get one stage in front. The second round
+  # trims the port stages again on the wires of the first. Both rounds size
+  # port stages whose clock pins are over the slew limit.
   lassign $::env(CTS_PORT_WINDOW) port_low port_high
   if { $round == 1 } {
     split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
     rehang_late_port_registers [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_RADIUS)
-    puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
+    delay_early_port_registers [port_register_clock_pins] $port_low $::env(CTS_PORT_CELL)
   }
+  puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
   size_slow_port_stages [port_register_clock_pins] $::env(ECO_CLOCK_SLEW) $port_low $port_high $::env(ECO_PORT_CELLS)
   if { $round == 1 } {
     skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)

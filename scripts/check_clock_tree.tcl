@@ -296,19 +296,29 @@ foreach cell [concat \
   dict set port_registers [get_full_name $cell] 1
 }
 set port_latencies {}
+set outside {}
+lassign $port_window port_low port_high
 foreach pin $register_pins {
   if { [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] } {
-    lappend port_latencies [latency $pin]
+    set value [latency $pin]
+    lappend port_latencies $value
+    if { $value < $port_low || $value > $port_high } {
+      lappend outside [format "  %-52s %.3f ns" [get_full_name $pin] $value]
+    }
   }
 }
 if { [llength $port_latencies] == 0 } {
   stop "no register found on the rx_, ref_ and out_ ports"
 }
-lassign $port_window port_low port_high
-set outside [llength [lmap value $port_latencies { expr { $value < $port_low || $value > $port_high ? $value : [continue] } }]]
 lassign [figures $port_latencies] count low mean high
 line [format "Port registers: %d, %.3f to %.3f ns (mean %.3f), %d outside %.2f to %.2f ns, the specification's window" \
-  $count $low $high $mean $outside $port_low $port_high]
+  $count $low $high $mean [llength $outside] $port_low $port_high]
+foreach entry $outside {
+  line $entry
+}
+if { [llength $outside] } {
+  miss [format "port registers: %d of %d outside %.2f to %.2f ns" [llength $outside] $count $port_low $port_high]
+}
 
 # ------------------------------------------------------------------------------
 # Verdict
