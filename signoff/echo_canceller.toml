@@ -144,3 +144,19 @@ reason = "run status held static while the acknowledge is high, and copied in tc
 workload = "test=workload"
 from_ns  = "adapt_start_ns"
 to_ns    = "adapt_end_ns"
+
+# ------------------------------------------------------------------------------
+# Integration notes
+# ------------------------------------------------------------------------------
+
+# The outline, pin and tap tables of the integration notes equal the ones
+# that scripts/pin_table.tcl gives from this run's final database (make
+# integration-tables)
+[[rebuilt]]
+committed = "doc/integration.rst"
+built     = "build/doc/integration.rst"
+
+[[fault]]
+patch = "tests/faults/integration_table.patch"
+fails = "rebuilt"
+release = true
