@@ -181,9 +181,10 @@ export CTS_REHANG_RADIUS = 250
 export CTS_REHANG_ROUNDS = 3
 
 # Port registers on late branches (ns). Routed arrivals come out earlier
-# than placement's (run 21: port registers placed at 2.705 to 2.845 ns,
-# routed at 2.618 to 2.824 ns), so the tree aims them this much later than
-# the window, and the ECO trims them on the routed arrivals.
+# than placement's, so the tree aims them this much later than the window,
+# and the ECO trims their stages on the routed arrivals and adds a stage
+# where trimming falls short. Run 22's port registers, placed at 2.705 to
+# 2.845 ns, arrived at 2.512 to 2.756 ns at the fill stage.
 export CTS_PORT_WINDOW    = 2.70 2.85
 export CTS_PORT_OFFSET    = 0.05
 export CTS_PORT_ROUNDS    = 8

@@ -406,16 +406,18 @@ proc rehang_late_port_registers { port_pins low high radius } {
   return $moved
 }
 
-# A port register group that the routed tree clocks before the window, on a
-# net with no port stage, gets a stage that trimming then sizes. Placement's
-# estimate put such groups inside the window, and routing brought 21 of the
-# 92 registers in at 2.618 to 2.70 ns (run 21).
-proc delay_early_port_registers { port_pins low cell } {
+# A port register group that the routed tree clocks before the window gets
+# a stage in front of it, which trimming then sizes: first the groups on a
+# net with no port stage, and, after trimming, those that the slowest port
+# cell still leaves early. Routing brought the port registers in 0.1 to 0.19
+# ns earlier than placement (run 22 at the fill stage: 2.512 to 2.756 ns),
+# and trimming alone left 21 of the 92 at 2.617 to 2.70 ns (run 21).
+proc delay_early_port_registers { port_pins low cell staged } {
   set block [ord::get_db_block]
   set delayed 0
   dict for { net group } [group_by_net [lmap name $port_pins { get_pins $name }]] {
     set driver [[$block findNet $net] getFirstOutput]
-    if { $driver != "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]] } {
+    if { !$staged && $driver != "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]] } {
       continue
     }
     set earliest [tcl::mathfunc::min {*}[lmap pin $group { arrival $pin }]]
@@ -452,17 +454,21 @@ proc eco_round { round } {
 
   # The first round trims the clock on the routed arrivals: slow clock
   # sinks get a stage, late port registers join a port stage, early ones
-  # get one, the port register stages move into their window, and registers
-  # that capture a failing path get one stage in front. The second round
-  # trims the port stages again on the wires of the first. Both rounds size
-  # port stages whose clock pins are over the slew limit.
+  # get one, and registers that capture a failing path get one stage in
+  # front. Both rounds move the port register stages into their window,
+  # adding a stage where trimming falls short, the second on the wires of
+  # the first, and size port stages whose clock pins are over the slew
+  # limit.
   lassign $::env(CTS_PORT_WINDOW) port_low port_high
   if { $round == 1 } {
     split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
     rehang_late_port_registers [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_RADIUS)
-    delay_early_port_registers [port_register_clock_pins] $port_low $::env(CTS_PORT_CELL)
+    delay_early_port_registers [port_register_clock_pins] $port_low $::env(CTS_PORT_CELL) 0
   }
   puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
+  if { [delay_early_port_registers [port_register_clock_pins] $port_low $::env(CTS_PORT_CELL) 1] > 0 } {
+    puts "Port stages changed: [trim_port_stages [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_CELLS)]"
+  }
   size_slow_port_stages [port_register_clock_pins] $::env(ECO_CLOCK_SLEW) $port_low $port_high $::env(ECO_PORT_CELLS)
   if { $round == 1 } {
     skew_failing_captures $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CEILING) $::env(ECO_SKEW_CELLS)
