@@ -6,7 +6,11 @@ include = "signoff/echo_canceller.limits.toml"
 design  = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/echo_canceller/base"
+results        = "build/flow/results/ihp-sg13g2/echo_canceller/base"
+power_workload = "test=workload"
+power_mode     = "func"
+power_from_ns  = "adapt_start_ns"
+power_to_ns    = "adapt_end_ns"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -140,7 +144,9 @@ reason = "run status held static while the acknowledge is high, and copied in tc
 # lane of all four channels sweeps over a full history. That is the
 # specification's peak case of all four channels adapting both stages at full
 # step on full-scale, uncorrelated data. The bench prints both ends of the window.
+# make bist-power sets the run, mode and window of the BIST case through -D.
 [power]
-workload = "test=workload"
-from_ns  = "adapt_start_ns"
-to_ns    = "adapt_end_ns"
+workload = "$power_workload"
+mode     = "$power_mode"
+from_ns  = "$power_from_ns"
+to_ns    = "$power_to_ns"
