@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -391,6 +392,16 @@ def write_map(out, name, values, title):
 # Check
 # ------------------------------------------------------------------------------
 
+def run_power(ir_folder):
+    """Power of the sign-off run that wrote the ir folder, for the report"""
+    report = ir_folder.parent / "report.json"
+    try:
+        figures = json.loads(report.read_text()).get("figures", {})
+        return f"{figures['power_mw']:.1f} mW in {report}, {figures['power_mw'] * SCALE:.1f} mW at {SCALE} times"
+    except (OSError, ValueError, KeyError, TypeError, AttributeError):
+        return f"no power_mw in {report}"
+
+
 def check(arguments):
     failures = []
 
@@ -423,6 +434,7 @@ def check(arguments):
 
     print(f"IR files  {ir_folder}")
     print(f"Database  {database}")
+    print(f"Power     {arguments.power}: {run_power(ir_folder)}")
     print(f"Segments  {counts['wire segments']} wire ({counts['wire segments at minimum width']} at the layer's "
           f"minimum width), {counts['via segments']} via, {counts['pin links']} cell pin links not judged")
     print(f"Currents  x{SCALE} against {DENSITY_SHARE:.0%} of DCCURRENTDENSITY in {tech_lef.name}")
@@ -436,7 +448,7 @@ def check(arguments):
         print(f"{layer:10} {value:10.4f} {limit:10.4f} {unit:8} {value / limit:6.2f}  {net} ({x:.2f}, {y:.2f}) um, {note}")
     for layer in layers:
         if layer in worst and worst[layer][0] > limits[layer] * DENSITY_SHARE:
-            miss(f"current density on {layer}: {worst[layer][0]:.4f} at {SCALE} times peak, limit {limits[layer] * DENSITY_SHARE:.4f}")
+            miss(f"current density on {layer}: {worst[layer][0]:.4f} at {SCALE} times {arguments.power}, limit {limits[layer] * DENSITY_SHARE:.4f}")
 
     # Static drop
     drop_limit = supply * DROP_SHARE * 1000
@@ -452,11 +464,11 @@ def check(arguments):
         drop, pin, x, y = highest
         print(f"{net:10} {drop:8.2f} mV of {drop_limit:.1f} mV at {pin} ({x:.2f}, {y:.2f}) um, {len(pins)} pins")
         if drop > drop_limit:
-            miss(f"static drop on {net}: {drop:.2f} mV at {SCALE} times peak, limit {drop_limit:.1f} mV")
+            miss(f"static drop on {net}: {drop:.2f} mV at {SCALE} times {arguments.power}, limit {drop_limit:.1f} mV")
 
     # Maps
-    write_map(out, "current_density", density_map, f"current density at {SCALE} times peak over {DENSITY_SHARE:.0%} of the DC limit")
-    write_map(out, "drop", drop_map, f"static drop at {SCALE} times peak over {DROP_SHARE:.0%} of {supply} V")
+    write_map(out, "current_density", density_map, f"current density at {SCALE} times {arguments.power} over {DENSITY_SHARE:.0%} of the DC limit")
+    write_map(out, "drop", drop_map, f"static drop at {SCALE} times {arguments.power} over {DROP_SHARE:.0%} of {supply} V")
     print(f"Maps      {out}/current_density.png, drop.png and their csv files")
 
     if failures:
@@ -474,6 +486,8 @@ def main():
                         help="the database the csv files were made from (.odb, or .def over the platform LEFs); "
                              "by default the layout beside the ir folder in signoff's output")
     parser.add_argument("--out", default=str(ROOT / "build/checks/ir_scaled"))
+    parser.add_argument("--power", default="peak",
+                        help="the power that the ir output was run at, as the report names it")
     try:
         return check(parser.parse_args())
     except Unusable as error:

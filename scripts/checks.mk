@@ -117,6 +117,57 @@ ir-maps-missing:
 	  test ! -e $(CHECKS)/ir_maps_missing
 
 # ------------------------------------------------------------------------------
+# Power, static drop and current density in the BIST mode
+# ------------------------------------------------------------------------------
+
+# Sign-off's power and ir checks run on the bench's bist run, averaged over
+# its first full march (every bank, port A and then port B), which the bench
+# prints no figure for, so the window is taken from a trace of the macros'
+# BIST enables on RTL.
+BIST_OUT      ?= build/bist_power
+BIST_SIGNOFF  ?= $(BIST_OUT)/signoff
+BIST_MAPS_DIR ?= $(BIST_OUT)/ir_maps
+BIST_THREADS  ?= 3
+
+.PHONY: bist-window bist-window-missing bist-power check-ir-bist ir-maps-bist bist-ir
+
+bist-window:
+	python3 scripts/bist_window.py --out $(BIST_OUT)/window
+
+# Passes only when the workload run, which starts no BIST, gives no window
+bist-window-missing:
+	@mkdir -p $(CHECKS)
+	status=0; python3 scripts/bist_window.py --test workload --out $(CHECKS)/bist_window_missing \
+	  > $(CHECKS)/bist_window_missing.log || status=$$?; \
+	cat $(CHECKS)/bist_window_missing.log; \
+	test $$status -eq 1 && grep -q "^BIST WINDOW FAIL: no full march" $(CHECKS)/bist_window_missing.log && \
+	  test ! -e $(CHECKS)/bist_window_missing/window.txt
+
+bist-power: bist-window
+	read from_ns to_ns < $(BIST_OUT)/window/window.txt && \
+	signoff run signoff/echo_canceller.toml --only power,ir -j $(BIST_THREADS) --out $(BIST_SIGNOFF) \
+	  -D results=$(CHECK_RESULTS) -D power_workload=test=bist -D power_mode=bist \
+	  -D power_from_ns=$$from_ns -D power_to_ns=$$to_ns
+
+check-ir-bist:
+	python3 scripts/check_ir_scaled.py --ir $(BIST_SIGNOFF)/ir --power "BIST power" --out $(CHECKS)/ir_scaled_bist
+
+ir-maps-bist:
+	python3 scripts/ir_maps.py $(BIST_MAPS_DIR) --ir $(BIST_SIGNOFF)/ir --power "BIST power" \
+	  --work $(CHECKS)/ir_maps_bist --note "bist march window, $(IR_MAPS_NOTE)"
+
+# The whole BIST case after sign-off, with the workload's figures beside it
+bist-ir: bist-power
+	status=0; \
+	$(MAKE) --no-print-directory check-ir-bist | tee $(CHECKS)/ir_scaled_bist.log || status=1; \
+	$(MAKE) --no-print-directory ir-maps-bist || status=1; \
+	python3 scripts/check_ir_scaled.py --ir $(IR_DIR) --out $(CHECKS)/ir_scaled_peak > $(CHECKS)/ir_scaled_peak.log || status=1; \
+	for case in peak bist; do \
+	  echo "=== $$case"; grep -E "^(Power|Metal|TopMetal|Via|TopVia|VDD|VSS|IR SCALED)" $(CHECKS)/ir_scaled_$$case.log; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Hand-off: LVS source netlists, LEF abstract and constraints
 # ------------------------------------------------------------------------------
 

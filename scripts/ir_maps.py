@@ -269,7 +269,7 @@ def make_maps(arguments):
 
     # A small grid is drawn larger, so that the colour bar can be read
     zoom = max(arguments.zoom, -(-150 * size // frame[3]))
-    scale = f"{scaled.SCALE:g} times peak"
+    scale = f"{scaled.SCALE:g} times {arguments.power}"
     footer = f"Sign-off's ir output times {scaled.SCALE:g}"
     footer += f" ({arguments.note})" if arguments.note else ""
     footer += ", scripts/ir_maps.py"
@@ -333,6 +333,8 @@ def main():
     parser.add_argument("--zoom", type=int, default=4, help="pixels for each bin; text is doubled from 3 up")
     parser.add_argument("--prefix", default="", help="start of each picture's file name")
     parser.add_argument("--note", default="", help="source of the ir output, printed under each map")
+    parser.add_argument("--power", default="peak",
+                        help="the power that the ir output was run at, as the titles name it")
     try:
         make_maps(parser.parse_args())
     except Unusable as error:
