@@ -224,8 +224,12 @@ def main():
     print(f"Banks     {len(banks)}, each with port A and then port B enabled in every march")
     for number, (low, high) in enumerate(runs, start=1):
         print(f"March {number}   {low:.3f} to {high:.3f} ns, {(high - low) / period_ns:.0f} cycles")
-    (out / "window.txt").write_text(f"{start:.3f} {end:.3f}\n")
-    print(f"Window    {start:.3f} {end:.3f} ns (first full march), in {out / 'window.txt'}")
+    # Sign-off's power table for the march, named through -D power_table
+    (out / "power.toml").write_text(
+        f"# Power table of the first full march of +test={arguments.test}, written by scripts/bist_window.py\n"
+        f"[power]\nworkload = \"test={arguments.test}\"\nmode     = \"bist\"\n"
+        f"from_ns  = {start:.3f}\nto_ns    = {end:.3f}\n")
+    print(f"Window    {start:.3f} to {end:.3f} ns (first full march), in {out / 'power.toml'}")
     return 0
 
 

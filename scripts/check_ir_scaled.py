@@ -26,6 +26,7 @@ DROP_SHARE = 0.02
 BIN_UM = 5.0
 SEARCH_UM = 20.0
 NEAR_UM = 1.0
+DEFAULT_POWER_TABLE = "signoff/echo_canceller.power.toml"
 
 SEGMENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -63,12 +64,16 @@ def require_inputs(ir_folder, paths):
             fail(f"{path} is missing")
 
 
-def read_supply(typical_liberty):
-    # A [power] table that names a corner or a rail voltage would move the supply
+def read_supply(typical_liberty, power_table=None):
+    # A [power] table that names a corner or a rail voltage would move the supply.
+    # The configuration includes the table that the run names in power_table.
     configuration = ROOT / "signoff/echo_canceller.toml"
-    power_table = re.search(r"^\[power\](.*?)(?=^\[|\Z)", configuration.read_text(), re.M | re.S) if configuration.is_file() else None
-    if power_table and re.search(r"^\s*(corner|volts)", power_table.group(1), re.M):
-        fail(f"{configuration} names a power corner or voltage, and this check assumes the typical corner")
+    for path in (configuration, Path(power_table) if power_table else ROOT / DEFAULT_POWER_TABLE):
+        if not path.is_file():
+            fail(f"{path} is missing")
+        table = re.search(r"^\[power\](.*?)(?=^\[|\Z)", path.read_text(), re.M | re.S)
+        if table and re.search(r"^\s*(corner|volts)", table.group(1), re.M):
+            fail(f"{path} names a power corner or voltage, and this check assumes the typical corner")
 
     match = re.search(r"nom_voltage\s*:\s*([0-9.]+)", typical_liberty.read_text())
     if not match:
@@ -418,7 +423,7 @@ def check(arguments):
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    supply = read_supply(typical_liberty)
+    supply = read_supply(typical_liberty, arguments.power_table)
     technology = read_technology(tech_lef)
     layers, kinds, limits = technology.layers, technology.kinds, technology.limits
     grid = read_grid(database, out, tech_lef, platform)
@@ -488,6 +493,8 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/checks/ir_scaled"))
     parser.add_argument("--power", default="peak",
                         help="the power that the ir output was run at, as the report names it")
+    parser.add_argument("--power-table", default=DEFAULT_POWER_TABLE,
+                        help="the [power] table that sign-off's run included")
     try:
         return check(parser.parse_args())
     except Unusable as error:

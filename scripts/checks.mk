@@ -141,19 +141,19 @@ bist-window-missing:
 	  > $(CHECKS)/bist_window_missing.log || status=$$?; \
 	cat $(CHECKS)/bist_window_missing.log; \
 	test $$status -eq 1 && grep -q "^BIST WINDOW FAIL: no full march" $(CHECKS)/bist_window_missing.log && \
-	  test ! -e $(CHECKS)/bist_window_missing/window.txt
+	  test ! -e $(CHECKS)/bist_window_missing/power.toml
 
 bist-power: bist-window
-	read from_ns to_ns < $(BIST_OUT)/window/window.txt && \
 	signoff run signoff/echo_canceller.toml --only power,ir -j $(BIST_THREADS) --out $(BIST_SIGNOFF) \
-	  -D results=$(CHECK_RESULTS) -D power_workload=test=bist -D power_mode=bist \
-	  -D power_from_ns=$$from_ns -D power_to_ns=$$to_ns
+	  -D results=$(CHECK_RESULTS) -D power_table=$(BIST_OUT)/window/power.toml
 
 check-ir-bist:
-	python3 scripts/check_ir_scaled.py --ir $(BIST_SIGNOFF)/ir --power "BIST power" --out $(CHECKS)/ir_scaled_bist
+	python3 scripts/check_ir_scaled.py --ir $(BIST_SIGNOFF)/ir --power "BIST power" \
+	  --power-table $(BIST_OUT)/window/power.toml --out $(CHECKS)/ir_scaled_bist
 
 ir-maps-bist:
 	python3 scripts/ir_maps.py $(BIST_MAPS_DIR) --ir $(BIST_SIGNOFF)/ir --power "BIST power" \
+	  --power-table $(BIST_OUT)/window/power.toml \
 	  --work $(CHECKS)/ir_maps_bist --note "bist march window, $(IR_MAPS_NOTE)"
 
 # The whole BIST case after sign-off, with the workload's figures beside it

@@ -208,7 +208,7 @@ def draw(path, values, frame, zoom, size, title, bar, worst, legend, footer):
 # Data
 # ------------------------------------------------------------------------------
 
-def read_data(ir_folder, database, work):
+def read_data(ir_folder, database, work, power_table):
     platform, tech_lef, typical_liberty = scaled.platform_files()
     scaled.require_inputs(ir_folder, [database, KIT_LEF, tech_lef, typical_liberty])
 
@@ -220,7 +220,7 @@ def read_data(ir_folder, database, work):
         if technology.limits.get(layer) != checked.limits.get(layer) or technology.widths.get(layer) != checked.widths.get(layer):
             raise Unusable(f"{KIT_LEF} and {tech_lef} differ in the DC limit or width of {layer}")
 
-    supply = scaled.read_supply(typical_liberty)
+    supply = scaled.read_supply(typical_liberty, power_table)
     grid = scaled.read_grid(database, work, tech_lef, platform)
     items = scaled.densities(ir_folder, grid, technology, defaultdict(int))
     pins = {net: scaled.drops(ir_folder, net, supply) for net in scaled.NETS}
@@ -258,7 +258,7 @@ def make_maps(arguments):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     try:
-        technology, supply, items, pins, frame = read_data(ir_folder, database, work)
+        technology, supply, items, pins, frame = read_data(ir_folder, database, work, arguments.power_table)
     except scaled.Unusable as error:
         raise Unusable(str(error)) from None
 
@@ -335,6 +335,8 @@ def main():
     parser.add_argument("--note", default="", help="source of the ir output, printed under each map")
     parser.add_argument("--power", default="peak",
                         help="the power that the ir output was run at, as the titles name it")
+    parser.add_argument("--power-table", default=scaled.DEFAULT_POWER_TABLE,
+                        help="the [power] table that sign-off's run included")
     try:
         make_maps(parser.parse_args())
     except Unusable as error:

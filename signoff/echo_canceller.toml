@@ -2,15 +2,15 @@
 # echo_canceller.toml: sign-off configuration of the block
 # ==============================================================================
 
-include = "signoff/echo_canceller.limits.toml"
+include = ["signoff/echo_canceller.limits.toml", "$power_table"]
 design  = "design.json"
 
+# The power table is the workload's. make bist-power writes one for the BIST
+# march and names it here through -D, because a window that the bench prints
+# no figure for must be given as numbers.
 [vars]
-results        = "build/flow/results/ihp-sg13g2/echo_canceller/base"
-power_workload = "test=workload"
-power_mode     = "func"
-power_from_ns  = "adapt_start_ns"
-power_to_ns    = "adapt_end_ns"
+results     = "build/flow/results/ihp-sg13g2/echo_canceller/base"
+power_table = "signoff/echo_canceller.power.toml"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -135,18 +135,3 @@ scheme = "qualified"
 from   = ["u_mbist.aborted", "u_mbist.port_fail", "u_mbist.bank_fail"]
 to     = ["u_tap.aborted", "u_tap.port_fail", "u_tap.bank_fail"]
 reason = "run status held static while the acknowledge is high, and copied in tck only on the synchronized acknowledge"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Power is averaged over the workload's last 40 sample periods, in which every
-# lane of all four channels sweeps over a full history. That is the
-# specification's peak case of all four channels adapting both stages at full
-# step on full-scale, uncorrelated data. The bench prints both ends of the window.
-# make bist-power sets the run, mode and window of the BIST case through -D.
-[power]
-workload = "$power_workload"
-mode     = "$power_mode"
-from_ns  = "$power_from_ns"
-to_ns    = "$power_to_ns"
