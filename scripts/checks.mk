@@ -129,7 +129,7 @@ BIST_SIGNOFF  ?= $(BIST_OUT)/signoff
 BIST_MAPS_DIR ?= $(BIST_OUT)/ir_maps
 BIST_THREADS  ?= 3
 
-.PHONY: bist-window bist-window-missing bist-power check-ir-bist ir-maps-bist bist-ir
+.PHONY: bist-window bist-window-missing bist-power check-ir-bist ir-maps-bist bist-compare bist-ir
 
 bist-window:
 	python3 scripts/bist_window.py --out $(BIST_OUT)/window
@@ -156,8 +156,9 @@ ir-maps-bist:
 	  --power-table $(BIST_OUT)/window/power.toml \
 	  --work $(CHECKS)/ir_maps_bist --note "bist march window, $(IR_MAPS_NOTE)"
 
-# The whole BIST case after sign-off, with the workload's figures beside it
-bist-ir: bist-power
+# The BIST case's check and maps, with the workload's figures beside it
+bist-compare:
+	@mkdir -p $(CHECKS)
 	status=0; \
 	$(MAKE) --no-print-directory check-ir-bist | tee $(CHECKS)/ir_scaled_bist.log || status=1; \
 	$(MAKE) --no-print-directory ir-maps-bist || status=1; \
@@ -165,6 +166,14 @@ bist-ir: bist-power
 	for case in peak bist; do \
 	  echo "=== $$case"; grep -E "^(Power|Metal|TopMetal|Via|TopVia|VDD|VSS|IR SCALED)" $(CHECKS)/ir_scaled_$$case.log; \
 	done; \
+	exit $$status
+
+# The whole BIST case, after sign-off. The check and maps run whatever
+# sign-off's ir check finds.
+bist-ir:
+	status=0; \
+	$(MAKE) --no-print-directory bist-power || status=1; \
+	$(MAKE) --no-print-directory bist-compare || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
