@@ -45,11 +45,20 @@ DR-10 serious  Outputs missed hold at the chip's neighbour    Port registers on 
                clocked at 3.0 ns                              adjustment in the port delays
 DR-11 minor    SRAM address hold missed by 0.31 ns            SRAM clocks 0.9 to 1.1 ns early                clock tree check, sign-off
 DR-12 minor    TDO budget was 30 ns instead of 4.78 ns        Budget corrected for the falling edge          constraints
-DR-13 minor    BIST on all 20 ports drew 82 mW                Port A then port B, straps sized per bank      bist (power run not yet)
+DR-13 minor    BIST on all 20 ports drew 82 mW                Port A then port B, straps sized per bank      bist, run 22 (BIST power,
+                                                                                                             drop and current density)
 DR-14 minor    A clk reset during BIST restarted BIST         The request is reported aborted, not rerun     bist
 DR-15 minor    TAP flops were off the scan chains             A ninth chain on tck                           scan shift check
 DR-16 minor    The lead rule asked for more than required     R1 allows x[m] on the edge of d[m]             reset_core, violations
 ===== ======== ============================================== ============================================== ==============================
+
+DR-13 was closed by run 22. Sign-off's power check over the bist run's first
+full march gave 73.7 mW at the typical corner, against 177.8 mW for the
+workload in run 21. An access count of the march puts the banks about 22 mW
+above sign-off's figure, which still leaves the BIST mode near half of the
+workload. At 1.25 times the BIST power the drop is 6.00 mV on VDD and the
+worst current density 0.69 of the limit on the Metal1 rails, so the workload
+binds the grid.
 
 3 Second review
 ===============

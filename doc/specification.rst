@@ -523,6 +523,13 @@ Both margins are met, with the least room on the Metal1 rails. ``make
 ir-maps`` draws the drop of each rail and the current density of each layer
 at 1.25 times peak for the hand-off.
 
+The BIST mode draws less than the workload. Over the first full march of the
+bench's bist run, sign-off's power check gave 73.7 mW in run 22, with 1.90 mW
+in each bank, and an access count of the march gives 4.11 mW a bank. At 1.25
+times the BIST power the drop and every current density stay below the
+workload's, so the workload sizes the grid. ``make bist-ir`` repeats the BIST
+case after sign-off.
+
 11 Clock tree
 =============
 
