@@ -86,9 +86,12 @@ no table.
 =======
 
 Sign-off's power check passed (4 of 4 items, 518 s) and gave the figures in
-the next table at the typical corner. The workload's figures are those of
-run 21's sign-off at 81880a2, since the workload case on run 22's database
-did not finish in time (section 5).
+the next table at the typical corner. The workload's column comes from the
+same database, measured by sign-off with the default power table
+(``build/bist_power/signoff_peak``), as the sums of its
+``power/instances.tsv``. That run's ir check had not ended when this record
+was written, so its report and clock figure are missing, and the workload's
+clock figure is run 21's.
 
 .. code-block:: text
 
@@ -97,15 +100,19 @@ did not finish in time (section 5).
    figures: power_mw=73.724
 
 ================= ================== ==================
-Figure            Workload, run 21   BIST march, run 22
+Figure            Workload           BIST march
 ================= ================== ==================
 Total             177.8 mW           73.7 mW
-Clock network     45.9 mW            26.9 mW
-Banks (macros)    not recorded       19.0 mW
-Internal          not recorded       62.2 mW
-Switching         not recorded       11.5 mW
+Clock network     45.9 mW (run 21)   26.9 mW
+Banks (macros)    51.1 mW            19.0 mW
+Tap bank, each    8.43 to 8.45 mW    1.90 mW
+Internal          139.0 mW           62.2 mW
+Switching         38.8 mW            11.5 mW
 Window            74.1 us            37.0 us
 ================= ================== ==================
+
+The workload's total equals run 21's sign-off figure (177.8 mW), so moving
+the power table into its own file left the workload's measurement as it was.
 
 Every bank draws 1.90 mW in the march. That is less than a count of its
 accesses gives. In the window each bank makes one access a cycle, 2,560
@@ -118,8 +125,11 @@ enabled half the window, writing and reading a quarter each): 6.85 pJ a
 cycle a port. Sign-off's macro power thus leaves out about 22 mW of the
 march, and the BIST case is about 96 mW by the access count. The same
 treatment may lower the banks' share of the workload's figure, which was not
-examined here. Either way the BIST mode draws about half of the workload's
-power, so the workload binds the grid.
+examined here. Where a port is enabled in nearly every cycle, as the tap
+banks' ports are in the workload, the independent treatment changes little.
+Either way the BIST mode draws about half of the workload's power, and no
+bank draws more in BIST than a tap bank does in the workload, so the workload
+binds the grid.
 
 4 Drop and current density
 ==========================
@@ -173,10 +183,9 @@ The following were not run or stay open:
   any build folder once they are.
 - The workload case on run 22's database (``signoff run
   signoff/echo_canceller.toml --only power,ir -j 1 --out
-  build/bist_power/signoff_peak`` with the default table, which would also
-  show that the moved power table gives the workload's figure unchanged)
-  had not finished when this record was written. The workload's figures are
-  run 21's.
+  build/bist_power/signoff_peak -D results=build/r22_fill``) had finished
+  its power step but not its ir step when this record was written. The
+  workload's drop and density figures are therefore run 21's.
 - Only the first full march was measured. The second has the same accesses.
   Port A and port B were not measured apart.
 - The banks' BIST energy that sign-off leaves out (section 3) was not added
