@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 THREADS = 3
 MARCH_CYCLES = 5120
+BANKS = 10
 
 # Enable pins of both BIST ports on every bank's macro, and its clock
 PORTS = ("A_BIST_MEN", "B_BIST_MEN")
@@ -176,6 +177,8 @@ def clock_period(intervals):
 
 def march_window(intervals, period_ns):
     banks = sorted({bank for bank, pin in intervals if pin in PORTS})
+    if len(banks) != BANKS:
+        fail(f"the trace holds the BIST enables of {len(banks)} banks, not {BANKS}")
     half = MARCH_CYCLES // 2 * period_ns
     tolerance = period_ns / 4
     runs = []
@@ -224,6 +227,7 @@ def main():
     print(f"Banks     {len(banks)}, each with port A and then port B enabled in every march")
     for number, (low, high) in enumerate(runs, start=1):
         print(f"March {number}   {low:.3f} to {high:.3f} ns, {(high - low) / period_ns:.0f} cycles")
+
     # Sign-off's power table for the march, named through -D power_table
     (out / "power.toml").write_text(
         f"# Power table of the first full march of +test={arguments.test}, written by scripts/bist_window.py\n"
