@@ -57,9 +57,9 @@ power check over the bist run's first full march gave 73.7 mW at the typical
 corner, against 177.8 mW for the workload on the same database. An access
 count of the march puts the banks about 22 mW above sign-off's figure, which
 still leaves the BIST mode near half of the workload. At 1.25 times the BIST
-power the drop is 6.00 mV on VDD, against 9.26 mV for the workload in run
-21, and the worst current density is 0.69 of the limit on the Metal1 rails,
-against 0.87, so the workload binds the grid.
+power the drop is 6.00 mV on VDD, against 9.23 mV for the workload, and the
+worst current density is 0.69 of the limit on the Metal1 rails, against 0.87,
+so the workload binds the grid.
 
 3 Second review
 ===============

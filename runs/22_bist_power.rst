@@ -30,6 +30,15 @@ few cells of that database. The commands were, at commit 78ce70d:
    make check-ir-bist CHECK_RESULTS=build/r22_fill
    make ir-maps-bist CHECK_RESULTS=build/r22_fill
 
+The workload case ran on the same database with the default power table,
+and ``make bist-compare`` then checked both ir outputs (at 4b973e9):
+
+.. code-block:: text
+
+   signoff run signoff/echo_canceller.toml --only power,ir -j 1 \
+     --out build/bist_power/signoff_peak -D results=build/r22_fill
+   make bist-compare CHECK_RESULTS=build/r22_fill IR_DIR=build/bist_power/signoff_peak/ir
+
 Sign-off's power table now lives in ``signoff/echo_canceller.power.toml``,
 which the configuration includes through the ``power_table`` entry of
 ``[vars]``. The workload's table is the default, so ``make signoff`` measures
@@ -86,12 +95,9 @@ no table.
 =======
 
 Sign-off's power check passed (4 of 4 items, 518 s) and gave the figures in
-the next table at the typical corner. The workload's column comes from the
-same database, measured by sign-off with the default power table
-(``build/bist_power/signoff_peak``), as the sums of its
-``power/instances.tsv``. That run's ir check had not ended when this record
-was written, so its report and clock figure are missing, and the workload's
-clock figure is run 21's.
+the next table at the typical corner, beside the workload's case on the same
+database (``build/bist_power/signoff_peak``, averaged from 477,824 to
+551,900 ns of the workload run).
 
 .. code-block:: text
 
@@ -103,7 +109,7 @@ clock figure is run 21's.
 Figure            Workload           BIST march
 ================= ================== ==================
 Total             177.8 mW           73.7 mW
-Clock network     45.9 mW (run 21)   26.9 mW
+Clock network     45.8 mW            26.9 mW
 Banks (macros)    51.1 mW            19.0 mW
 Tap bank, each    8.43 to 8.45 mW    1.90 mW
 Internal          139.0 mW           62.2 mW
@@ -135,7 +141,7 @@ binds the grid.
 ==========================
 
 Sign-off's ir check passed at the BIST power with 0.400% (4.80 mV) against
-its limit of 1.6%. The project's check then passed at 1.25 times that power
+its limit of 1.6%, and at the workload's power with 0.615% (7.38 mV). The project's check then passed at 1.25 times that power
 (92.2 mW):
 
 .. code-block:: text
@@ -153,17 +159,20 @@ shares of the specification's limits (2% of 1.2 V, 24.0 mV, and 70% of the
 LEF's DCCURRENTDENSITY).
 
 =================== ================= ================= =================
-Item                Limit             Workload, run 21  BIST, run 22
+Item                Limit             Workload          BIST march
 =================== ================= ================= =================
-Static drop, VDD    24.0 mV           9.26 mV (0.39)    6.00 mV (0.25)
+Power at 1.25 times                   222.3 mW          92.2 mW
+Static drop, VDD    24.0 mV           9.23 mV (0.38)    6.00 mV (0.25)
 Static drop, VSS    24.0 mV           6.45 mV (0.27)    4.74 mV (0.20)
 Metal1 rails        0.70 mA/um        0.87              0.69
-Metal5              1.40 mA/um        not recorded      0.10
-TopVia1             0.98 mA a cut     not recorded      0.13
-Via1 to Via4        0.28 mA a cut     not recorded      0.09
+Metal2 to Metal4    1.40 mA/um        0.26              0.07
+Metal5              1.40 mA/um        0.38              0.10
+TopMetal1           10.5 mA/um        0.04              0.03
+Via1 to Via4        0.28 mA a cut     0.10              0.09
+TopVia1             0.98 mA a cut     0.39              0.13
 =================== ================= ================= =================
 
-The workload binds on every figure that both runs give. In the BIST mode the
+The workload binds on every figure, and both cases pass. In the BIST mode the
 logic stands still and its clock gates are closed, so the Metal1 rails carry
 less, and the banks' straps carry at most 0.10 of the Metal5 limit and 0.13
 of the TopVia1 limit. If the 22 mW that sign-off leaves out of the banks
@@ -181,11 +190,6 @@ The following were not run or stay open:
 - Run 22's final database (after both ECO rounds) and its own sign-off
   output were not there in time. ``make bist-ir`` reruns the whole case on
   any build folder once they are.
-- The workload case on run 22's database (``signoff run
-  signoff/echo_canceller.toml --only power,ir -j 1 --out
-  build/bist_power/signoff_peak -D results=build/r22_fill``) had finished
-  its power step but not its ir step when this record was written. The
-  workload's drop and density figures are therefore run 21's.
 - Only the first full march was measured. The second has the same accesses.
   Port A and port B were not measured apart.
 - The banks' BIST energy that sign-off leaves out (section 3) was not added
@@ -193,5 +197,6 @@ The following were not run or stay open:
   checked against an access count. Both rest on the kit's typical Liberty,
   so the bank figures are estimates.
 - ``make bist-window-missing`` passed, which shows the window script failing
-  on a run without a march. ``make bist-ir`` was not run as one target, and
-  the Makefile's ``signoff`` target does not call it yet.
+  on a run without a march. ``make bist-ir`` was not run as one target (its
+  two steps were), and the Makefile's ``signoff`` target does not call it
+  yet.
