@@ -18,9 +18,11 @@ THREADS=${THREADS:-1}
 RUN_MODE=${RUN_MODE:-deep}
 ORDER_FROM=${ORDER_FROM:-}
 
-# A group still running after LIMIT is stopped and listed as not ended.
-# LIMIT=0 lets every group run to its end.
+# A group still running after LIMIT is stopped and listed as not ended. A
+# single rule, run on its own when its group is too long to run whole, has
+# RULE_LIMIT instead. A limit of 0 lets the run go to its end.
 LIMIT=${LIMIT:-45m}
+RULE_LIMIT=${RULE_LIMIT:-$LIMIT}
 PYTHON=${PYTHON_EXE:-python3}
 DECK=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 
@@ -130,12 +132,15 @@ EOF
 
 # Run one group
 run_group() {
-    local group=$1 out=$OUTDIR/groups/$1 deck=$OUTDIR/decks/$1.drc start end status
-    [ -f "$deck" ] || deck=$OUTDIR/decks/rules/$1.drc
+    local group=$1 out=$OUTDIR/groups/$1 deck=$OUTDIR/decks/$1.drc limit=$LIMIT start end status
+    if [ ! -f "$deck" ]; then
+        deck=$OUTDIR/decks/rules/$1.drc
+        limit=$RULE_LIMIT
+    fi
     rm -f "$out".*
     start=$(date +%s)
     set +e
-    taskset -c "$CORES" timeout --kill-after=30 "$LIMIT" \
+    taskset -c "$CORES" timeout --kill-after=30 "$limit" \
         klayout -b -r "$deck" \
         -rd input="$GDS" -rd topcell="$TOPCELL" -rd report="$out.lyrdb" \
         -rd log="$out.log" -rd threads="$THREADS" -rd run_mode="$RUN_MODE" \
@@ -151,7 +156,7 @@ run_group() {
     echo "$group $state $((end - start)) $(date -u -d @"$start" +%H:%M:%S)" >> "$OUTDIR/times.txt"
 }
 export -f run_group
-export OUTDIR GDS TOPCELL CORES THREADS RUN_MODE LIMIT
+export OUTDIR GDS TOPCELL CORES THREADS RUN_MODE LIMIT RULE_LIMIT
 
 # Short groups first, by the times of an earlier run when one is given
 if [ $# -gt 0 ]; then
