@@ -105,7 +105,27 @@ synthetic layout of 80,000 randomly chosen standard cells in 293 rows of
 on cores 11 to 14, with a 20 min limit each. It has no macros, routing or
 fill, so it stands for the block's logic cells only.
 
-PROBE
+The run started at 04:28 UTC. The next table gives each rule's state and
+time against the same rule run apart on the 8,000 cells. LU.c1 started when
+LU.a ended and was stopped by hand after 229 s, so that this record could be
+written in time; it is listed as not ended.
+
+====== ============== ================= ==================
+Rule   8,000 cells    80,000 cells      State at 80,000
+====== ============== ================= ==================
+LU.a   92 s           1,018 s           ended, no marker
+LU.d1  102 s          1,160 s           ended, no marker
+LU.d   98 s           over 1,231 s      stopped at limit
+LU.c   70 s           over 1,212 s      stopped at limit
+LU.c1  35 s           over 229 s        stopped by hand
+====== ============== ================= ==================
+
+LU.a and LU.d1 took about 11 times their time on ten times fewer cells.
+In LU.d the contact growth alone (``size_Cont``) took 1,150 s, and LU.c was
+still in its own growth of abutted well ties after 17 min. So each LU rule
+needs 20 min or more on one core for the block's logic cells alone, and
+the whole group in one run well over an hour. The block adds ten SRAMs
+(78 s of contact growth each when checked alone), fill and routing.
 
 5 Running the deck on the block's GDS
 =====================================
