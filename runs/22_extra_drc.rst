@@ -62,7 +62,14 @@ Every group ran on the kit's two-port SRAM
 (``RM_IHPSG13_2P_256x32_c2_bm_bist.gds``, sha256 ec11a5c6...a299) and on a
 synthetic layout of 8,000 randomly chosen standard cells in 200 um rows
 (sha256 b8907c11...4474), four groups at a time with one thread each, in
-the order of an earlier SRAM run. The next table gives the longest groups' times. Every other
+the order of an earlier SRAM run, with commit 5c8998e of the script:
+
+.. code-block:: text
+
+   TOPCELL=RM_IHPSG13_2P_256x32_c2_bm_bist LIMIT=20m ORDER_FROM=TIMES \
+     scripts/drc_extra_groups.sh RM_IHPSG13_2P_256x32_c2_bm_bist.gds OUTDIR
+
+The next table gives the longest groups' times. Every other
 group took at most 8 s on the SRAM and at most 14 s on the rows, and no
 group found a marker on either layout.
 
@@ -102,7 +109,14 @@ four at a time on one core each. On the 8,000 cells that took 106 s against
 To see whether the LU rules end at the block's size when run apart, a
 synthetic layout of 80,000 randomly chosen standard cells in 293 rows of
 1,500 um was checked with the five LU rules as five decks, four at a time
-on cores 11 to 14, with a 20 min limit each. It has no macros, routing or
+on cores 11 to 14, with a 20 min limit each, with commit 44a1f0e:
+
+.. code-block:: text
+
+   TOPCELL=rows_top LIMIT=20m RULE_LIMIT=20m JOBS=4 CORES=11-14 \
+     scripts/drc_extra_groups.sh rows_80000.gds OUTDIR LU.a LU.d LU.d1 LU.c LU.c1
+
+The layout has no macros, routing or
 fill, so it stands for the block's logic cells only.
 
 The run started at 04:28 UTC. The next table gives each rule's state and
@@ -130,7 +144,7 @@ the whole group in one run well over an hour. The block adds ten SRAMs
 5 Running the deck on the block's GDS
 =====================================
 
-The queue prepared for run 22's GDS holds the 47 other groups in the order
+The queue prepared for run 22's GDS holds the 46 other groups and ``unread_layers`` in the order
 of their times on the 8,000 cells, each with a 45 min limit, and then the
 five LU rules without a limit, all in one run on four lanes so that no core
 stands idle between the short groups and LU:
