@@ -232,7 +232,8 @@ do-handoff:
 
 # The release's views as committed in views/: small ones as written, large
 # ones by gzip -n, which stores no name or date, and the GDS and SPEF by size
-# and sha256. Sign-off compares them with the committed copies ([[rebuilt]]
+# and sha256. The extraction stamps the time into the SPEF, so the hand-off
+# copies get a fixed date first. Sign-off compares them with the committed copies ([[rebuilt]]
 # in its configuration). make views copies them into views/.
 VIEWS_BUILT := build/views
 VIEW_FILES   = echo_canceller.lef echo_canceller_slow.lib echo_canceller_fast.lib \
@@ -246,6 +247,9 @@ views-built:
 	cd $(HANDOFF) && cp $(VIEW_FILES) $(CURDIR)/$(VIEWS_BUILT)/
 	for file in $(VIEW_PACKED); do \
 	  gzip -n -9 -c $(HANDOFF)/$$file > $(VIEWS_BUILT)/$${file/6_final/echo_canceller}.gz || exit 1; \
+	done
+	for corner in slow fast; do \
+	  sed -i '1,10s/^\*DATE .*/*DATE "00:00:00 Saturday January 1, 2000"/' $(HANDOFF)/6_final_$$corner.spef || exit 1; \
 	done
 	cd $(HANDOFF) && for file in $(VIEW_HASHED); do \
 	  printf "%s %12d %s\n" $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file || exit 1; \

@@ -550,7 +550,12 @@ its region. Each root is then padded with buffer stages until its flops'
 mean arrival reaches 2.6 ns at the slow corner with the late derate, the
 target insertion delay, which keeps 0.4 ns from the 3.0 ns cap. Leaves have
 at most 8 sinks because of the kit's fanout limit. Port registers hang on
-late branches at 2.7 to 2.85 ns (section 8). The SRAM clock pins of a lane
+late branches at 2.7 to 2.85 ns (section 8). Routing brings them in earlier
+than placement shows (0.1 to 0.19 ns in run 22), so the tree aims them 0.05
+ns later than the window, and the ECO sizes each port stage on the routed
+arrivals and adds a stage in front of a group that the slowest stage cell
+still leaves early. The project's clock check fails on any port register
+outside the window. The SRAM clock pins of a lane
 band hang on one driver at the band's anchor, and those of each residual
 bank on one driver beside the bank; a root at the pin for each column feeds
 them. The SRAM clock pins must lead the register mean by 0.92 to 3.37 ns at
