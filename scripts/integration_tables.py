@@ -13,8 +13,8 @@ that differs from the database fails the run.
 import argparse
 import sys
 
-# First header cell of each generated table
-HEADERS = ("Outline", "Pins", "Net")
+# First two header cells of each generated table
+HEADERS = ("Outline x0", "Pins Edge", "Net Layer")
 
 
 def tables(lines):
@@ -24,16 +24,16 @@ def tables(lines):
     while index < len(lines):
         line = lines[index]
         if line.startswith("=") and set(line.strip()) <= {"=", " "} and index + 2 < len(lines):
-            header = lines[index + 1].split()
-            if header and header[0] in HEADERS and lines[index + 2] == line:
+            header = " ".join(lines[index + 1].split()[:2])
+            if header in HEADERS and lines[index + 2] == line:
                 end = index + 3
                 while end < len(lines) and lines[end] != line:
                     end += 1
                 if end == len(lines):
-                    raise ValueError(f"table '{header[0]}' has no closing rule")
-                if header[0] in found:
-                    raise ValueError(f"two tables begin with '{header[0]}'")
-                found[header[0]] = (index, end + 1)
+                    raise ValueError(f"table '{header}' has no closing rule")
+                if header in found:
+                    raise ValueError(f"two tables begin with '{header}'")
+                found[header] = (index, end + 1)
                 index = end + 1
                 continue
         index += 1
