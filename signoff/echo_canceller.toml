@@ -151,3 +151,31 @@ built     = "build/doc/integration.rst"
 patch = "tests/faults/integration_table.patch"
 fails = "rebuilt"
 release = true
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The release's hand-off views in views/ equal the ones that this run wrote
+# (make views-built): LEF, Liberty at the slow and fast corners, each mode's
+# constraints, the final and LVS netlists, and the GDS and SPEF by size and
+# sha256
+[[rebuilt]]
+committed = "views/echo_canceller.lef"
+built     = "build/views/echo_canceller.lef"
+
+[[rebuilt]]
+committed = "views/echo_canceller_*.lib"
+built     = "build/views/echo_canceller_*.lib"
+
+[[rebuilt]]
+committed = "views/echo_canceller_*.sdc"
+built     = "build/views/echo_canceller_*.sdc"
+
+[[rebuilt]]
+committed = "views/*.gz"
+built     = "build/views/*.gz"
+
+[[rebuilt]]
+committed = "views/MANIFEST"
+built     = "build/views/MANIFEST"
