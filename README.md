@@ -9,75 +9,95 @@ and basis terms. The block has full scan, clock gating, memory BIST and an IEEE 
 size is about 78,000 logic cells at four lanes (the first plan of 32,000 was corrected after trial
 synthesis), against a ceiling of 156,000.
 
-![routed layout, run 21](runs/21_routed.png)
+![routed layout, run 23](runs/23_routed.png)
 
-**`echo_canceller` is signed off.** Run 21, one `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an
-empty build folder at commit 81880a2, gave `SIGNOFF PASS` with 29 checks passed, and every project check
-passed (`runs/21_signoff_pass.rst`). Release 1.0 goes out from run 21's database, with the hand-off views
-written again from it at commit 5b73ded, whose flow differs from 81880a2 only in the hand-off constraint
-generator and its read-back. There, with run 21's figures recorded (commit 8dbd4e7), `signoff run
-signoff/echo_canceller.toml --release` gave `SIGNOFF PASS` with 30 checks passed. Every figure below comes
-from run 21 unless another is named. The commits
-after 81880a2 change that generator, records, documents and the pending list.
+**Release 1.1 of `echo_canceller` is not signed off.** Run 23 (`make signoff THREADS=8 SIGNOFF_THREADS=8`
+from an empty build folder; `runs/23_release.rst` gives its commits) built the block with spare cells,
+port registers in their window and the hand-off views committed in `views/`. Its sign-off run failed on
+two checks. The mutants check drew a new set of mutants and caught 25 of 30 over all modules (83.3%, bar
+85%), which stands in `signoff/pending`. Its drc check was cut off when its KLayout processes were
+stopped by hand together with an unrelated DRC run; `signoff run --only drc,rebuilt` at the release
+commit ran it again (@@DRC@@). Every other sign-off check passed. Of the project's own checks, the clock
+check fails on five port registers 2 to 9 ps early, which stands in `signoff/pending` as well. Release 1.0 (run 21, `SIGNOFF PASS`) stays the
+last signed-off database. Figures below come from run 23 unless another run is named.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
 asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
-(53.9% utilization at global placement).
+(53.9% utilization at global placement, 55.9% with placement's buffers and the spare cells).
 
-| Target | Limit | Measured, run 21 | Status |
+| Target | Limit | Measured, run 23 | Status |
 |---|---|---|---|
 | Throughput | 256 cycles per sample per channel | 256 | met (signoff bench) |
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
-| Line and branch coverage | 90% | 99.94% lines, 99.45% branches | met |
-| Mutants caught | signoff mutants | 86.7%, 90.0% in control | met (6 survivors listed below) |
-| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.053 ns | met (signoff slack) |
-| Hold, every mode and corner | slack >= 0 | +0.051 ns (fast corner) | met |
-| Port budgets | input and output slack >= 0 | inputs +0.764 ns, outputs +0.338 ns | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | met (signoff electrical) |
-| Port registers near the mean | 0.5 ns at the slow corner | 0.277 ns | met (signoff clocks) |
-| Clock-pin slew at typical | 150 ps | 120.5 ps | met |
-| Insertion delay | at most 3.0 ns | 2.824 ns | met (own clock check) |
-| SRAM clock lead | 0.92 to 3.37 ns | 1.408 to 1.799 ns | met (own clock check) |
-| Port registers' arrival | 2.70 to 2.85 ns | 2.618 to 2.824 ns, 21 of 92 early | open (printed, not failed) |
-| Die area | at most 4,080,000 um2 | 4,079,430 um2 | met |
-| Logic cells | at most 156,000 | 78,311 | met (signoff size) |
+| Line and branch coverage | 90% | 3 of 3 items | met (signoff coverage) |
+| Mutants caught | 85% over all modules, 70% in control | 83.3% (25 of 30), control passed | open (pending) |
+| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.103 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
+| Hold, every mode and corner | slack >= 0 | +0.055 ns, fast corner (run 21: +0.051) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
+| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.298 ns, 119.1 ps | met (signoff clocks, 32 of 32) |
+| Insertion delay | at most 3.0 ns | 2.820 ns | met (own clock check) |
+| SRAM clock lead | 0.92 to 3.37 ns | 1.350 to 1.745 ns | met (own clock check) |
+| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.691 to 2.820 ns, 5 of 92 early by 2 to 9 ps (run 21: 21 of 92, 2.618 ns) | open, pending (own clock check, now failing outside) |
+| Logic cells | at most 156,000 | 78,311 (cell area 1,425,012 um2, run 21: 1,406,270) | met (signoff size) |
+| Spare cells | a group in every region, every register within 300 um | 1,196 cells in 52 groups, 274.4 um | met (own floorplan check) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
-| DRC (main rules), LVS, antennas, equivalence | clean | pass | met |
-| Extra DRC rules | | 37 tables clean on run 20's layout; extra-rule deck unfinished | open |
-| Static IR drop | 1.6% | 0.617% (VDD) | met (signoff ir) |
-| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | 9.26 mV; 0.87 of it (Metal1) | met (own check) |
-| Scan shift, reset X-check, floorplan and scan targets, LVS netlist form | pass | pass | met (own checks) |
-| Power, peak workload window | | 177.8 mW at the typical corner | measured |
+| DRC (main rules) | clean | @@DRC@@ | @@DRCST@@ |
+| LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
+| Extra DRC rules | | 46 of 47 groups ended on run 23's GDS, 2 markers (M2.c1) inside the kit's SRAM row decoder; pSD and the five LU rules did not end | open |
+| Static IR drop | 1.6% | passed | met (signoff ir) |
+| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 9.25 mV, VSS 6.42 mV; 0.93 of it (Metal1 rails) | met (own check) |
+| BIST power and drop | | 73.7 mW against 177.8 mW for the workload (run 22's filled database) | measured; the workload binds the grid |
+| Hand-off views | equal to the committed `views/` | 12 of 12 | met (signoff rebuilt) |
+| Power, peak workload window | | 178.8 mW (run 21: 177.8 mW) at the typical corner | measured |
 
 The block is one flat level, so sign-off's timing is already flat, with the SRAMs by their Liberty views.
 
-The clock tree is built region by region: the bank columns block the clock's lower layers, so each lane
-band, the residual band and the spine between the columns get trees of their own, fed from a trunk up the
-spine (`doc/specification.rst`, section 11). Run 20's single tree routed three nets round a column's end,
-which gave 3.511 ns of insertion and a port skew of 0.657 ns.
+## Changes from release 1.0
+
+- Spare cells for metal-only changes: 52 groups of 23 cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2,
+  XOR2, XNOR2, two buffers, ties and two scan flops with reset) in every 250 um tile of each clock region
+  and beside the north, west and east port registers and the TAP (`doc/specification.rst`, section 13).
+  The floorplan check fails on a region without a group and on a register more than 300 um from one.
+- Port registers: the tree aims them 0.05 ns late, and the ECO sizes their stages on the routed arrivals
+  and adds a stage where sizing falls short. The clock check now fails on a port register outside
+  2.70 to 2.85 ns.
+- BIST power: the bench's march window is found from a trace, and sign-off's power and ir run on it
+  (`make bist-ir`, run by `make signoff`).
+- Hand-off views in `views/`, compared with each run's by sign-off. The GDS is written with fixed dates,
+  and the SPEF copies get a fixed date line, so their sha256 repeats.
+- The integration notes' outline, pin and tap tables are read back from the final database by sign-off.
+- `scripts/drc_extra_groups.sh` runs the kit's extra-rule deck group by group with times.
 
 ## Open items
 
-- Port registers' arrival: 21 of the 92 arrive at 2.618 to 2.70 ns, under the specification's 2.70 to
-  2.85 ns window, so the chip's registers balanced to 3.0 ns lie 0.18 to 0.38 ns after them rather than
-  0.15 to 0.30 ns. The clock check prints this without failing; sign-off's port skew and every port budget
-  pass.
-- Extra DRC rules (not part of sign-off at this size): on run 20's GDS the kit's 37 rule tables ended with
-  no marker in 97 minutes, and the extra-rule deck had not ended when it was stopped after 2 h 49 min. The
-  same run on run 21's GDS started at 18:18 UTC; at 18:52 11 of its 37 tables had ended without a marker (`runs/21_signoff_pass.rst`).
-- Six mutants survive sign-off's mutant runs (4 in the whole design, 2 in the control logic), above the
-  thresholds; no better test has been written for them yet. Sign-off lists them.
+- Port registers' arrival: five north port registers (`u_north_rx.sample_q`) arrive at 2.691 to
+  2.698 ns, under the window's 2.70 ns; the clock check now fails on them, and the row stands in
+  `signoff/pending`. Run 21 had 21 registers down to 2.618 ns.
+- Mutants: run 23's draw kept mutant 7 (`u_tap.mbist_inject` stuck at 0), which earlier draws set aside,
+  and set 24 and 27 aside instead; 25 of 30 are caught against the bar of 85%. Mutants 9, 12, 17, 18, 95
+  and 102 were each given directed tries (`tb/README.rst`, section 8) without a stimulus within the
+  specification that shows them. No test for mutant 7 has been written yet.
+- Release check: `signoff run --release` was not run on run 23, since the mutants miss leaves the run open.
+  A whole `make signoff` at the release commit itself, which would show that a rebuild repeats the
+  committed views, has not been run.
+- Extra DRC rules on run 23's GDS: 46 of the 47 short groups ended, with 2 markers of M2.c1 (Metal2
+  endcap enclosure of Via1) inside the kit's cell RM_IHPSG13_2P_ROWDEC6; the same group found none on the
+  kit's SRAM GDS alone, and the cause is not found. The pSD group and the five LU rules were stopped
+  unfinished (`runs/23_release.rst`).
+- SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
+  counted accesses give 4.11 mW (`runs/22_bist_power.rst`).
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
-  sign-off's lvs check, which passes, reads it.
+  sign-off's lvs check reads it.
 
 ## Hand-off views
 
-`make signoff` writes them into `build/flow/results/ihp-sg13g2/echo_canceller/base/handoff`: GDS, LEF
-abstract, Liberty at the slow and fast corners (one session per corner), final netlist, SPEF at each
-corner, a stand-alone SDC per mode, LVS Verilog and SPICE netlists, and the maps of drop and current
-density at 1.25 times peak. `doc/integration.rst` gives pins, taps, clocks, budgets, modes, test and
-the views.
+`views/` holds the release's views as the flow wrote them (`views/README.rst`): LEF abstract, Liberty at
+the slow and fast corners, a stand-alone SDC per mode, the final and LVS netlists, and the size and
+sha256 of the GDS and SPEF. `make signoff` writes the full set, with the GDS, SPEF and the maps of drop
+and current density, into `build/flow/results/ihp-sg13g2/echo_canceller/base/handoff`, and `make views`
+copies the committed part. `doc/integration.rst` gives pins, taps, clocks, budgets, modes, test, spare
+cells and the views.
 
 ## Building and testing
 
