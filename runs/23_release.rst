@@ -95,7 +95,7 @@ and set 24 and 27 aside instead, so 25 of 30 were caught against a bar of
 85%. It stands in ``signoff/pending``. The drc check failed as
 ``SignalException: SIGTERM``: its KLayout processes were stopped by hand at
 06:54 together with the extra-rule run of section 5. It was run again alone
-at the release commit (section 6).
+at commit 953eac8 and passed (section 6).
 
 5 Extra DRC rules
 =================
@@ -128,6 +128,8 @@ Clock tree             fail: 5 of 92 port registers at 2.691 to 2.698 ns
                        SRAM lead 1.350 to 1.745 ns, every pin inside its window
 Drop and density x1.25 VDD 9.25 mV, VSS 6.42 mV of 24 mV, Metal1 0.93 of 70% of the
                        limit
+Reset X-check          pass
+LVS netlist form       6 of 6
 ====================== ===========================================================
 
 ``make check-clock-tree-port-late`` on run 23's final database put every port
@@ -136,6 +138,8 @@ must. The views that run 23 wrote were copied into ``views/`` at commit
 953eac8, and ``signoff run signoff/echo_canceller.toml --only drc,rebuilt``
 at that commit on run 23's build folder passed rebuilt with 12 of 12 items
 (the eleven views and the integration notes, whose tables equal the
-generator's on run 23's database). The reset X-check, the LVS netlist form
-and the BIST case of ``make signoff`` had not ended when this record was
-written, and ``signoff run --release`` was not run.
+generator's on run 23's database) and drc with 3 of 3 items, no marker in
+the kit's main rule tables, in 24 minutes. The BIST case of ``make signoff`` (``make
+bist-ir``) had not ended when this record was written, so the BIST figures
+are run 22's (``runs/22_bist_power.rst``), and ``signoff run --release`` was
+not run, since the mutants miss leaves the run open.

@@ -17,7 +17,7 @@ port registers in their window and the hand-off views committed in `views/`. Its
 two checks. The mutants check drew a new set of mutants and caught 25 of 30 over all modules (83.3%, bar
 85%), which stands in `signoff/pending`. Its drc check was cut off when its KLayout processes were
 stopped by hand together with an unrelated DRC run; `signoff run --only drc,rebuilt` at the release
-commit ran it again (@@DRC@@). Every other sign-off check passed. Of the project's own checks, the clock
+commit 953eac8 ran it again and it passed, 3 of 3 items. Every other sign-off check passed. Of the project's own checks, the clock
 check fails on five port registers 2 to 9 ps early, which stands in `signoff/pending` as well. Release 1.0 (run 21, `SIGNOFF PASS`) stays the
 last signed-off database. Figures below come from run 23 unless another run is named.
 
@@ -42,7 +42,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Logic cells | at most 156,000 | 78,311 (cell area 1,425,012 um2, run 21: 1,406,270) | met (signoff size) |
 | Spare cells | a group in every region, every register within 300 um | 1,196 cells in 52 groups, 274.4 um | met (own floorplan check) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
-| DRC (main rules) | clean | @@DRC@@ | @@DRCST@@ |
+| DRC (main rules) | clean | 3 of 3 items, no marker (rerun at 953eac8) | met |
 | LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
 | Extra DRC rules | | 46 of 47 groups ended on run 23's GDS, 2 markers (M2.c1) inside the kit's SRAM row decoder; pSD and the five LU rules did not end | open |
 | Static IR drop | 1.6% | passed | met (signoff ir) |
