@@ -554,7 +554,9 @@ late branches at 2.7 to 2.85 ns (section 8). Routing brings them in earlier
 than placement shows (0.1 to 0.19 ns in run 22), so the tree aims them 0.05
 ns later than the window, and the ECO sizes each port stage on the routed
 arrivals and adds a stage in front of a group that the slowest stage cell
-still leaves early. The project's clock check fails on any port register
+still leaves early. The ECO aims 0.02 ns inside each end of the window,
+since the routing that follows its timing moved port registers by up to
+9 ps in run 23. The project's clock check fails on any port register
 outside the window. The SRAM clock pins of a lane
 band hang on one driver at the band's anchor, and those of each residual
 bank on one driver beside the bank; a root at the pin for each column feeds

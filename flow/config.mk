@@ -267,6 +267,10 @@ export ECO_SKEW_CELLS   = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export ECO_SKEW_MARGIN  = 0.05
 export ECO_SKEW_CEILING = 2.90
 
+# The ECO aims port registers this far inside each end of CTS_PORT_WINDOW,
+# since rerouting after its timing moves them by up to 9 ps (run 23) (ns)
+export ECO_PORT_GUARD   = 0.02
+
 # A port register clocked after the port window joins a port stage net
 # within this distance (um)
 export ECO_PORT_RADIUS  = 300

@@ -459,7 +459,12 @@ proc eco_round { round } {
   # adding a stage where trimming falls short, the second on the wires of
   # the first, and size port stages whose clock pins are over the slew
   # limit.
+  # The ECO aims inside the window by a guard on each side: its arrivals
+  # are timed before the changed nets are routed again, and run 23's routed
+  # arrivals fell up to 9 ps below what its second round had left inside.
   lassign $::env(CTS_PORT_WINDOW) port_low port_high
+  set port_low [expr { $port_low + $::env(ECO_PORT_GUARD) }]
+  set port_high [expr { $port_high - $::env(ECO_PORT_GUARD) }]
   if { $round == 1 } {
     split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_CELL)
     rehang_late_port_registers [port_register_clock_pins] $port_low $port_high $::env(ECO_PORT_RADIUS)
