@@ -7,7 +7,7 @@ Implementation Runs
 =====================
 
 Every run that decided something is listed in the next table, failed ones
-too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 give sign-off's figures (slow corner, func mode,
+too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 25 give sign-off's figures (slow corner, func mode,
 with sign-off's extraction), and run 11 sign-off's setup figures with the
 flow's hold; the others give the flow's own. Timing is at the slow corner
 (slow_1p08V_125C) with 5% OCV and 0.22 ns setup uncertainty, in the func mode unless a mode is named, and uses ideal
@@ -42,4 +42,6 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 21  make signoff, PASS        +0.053   0        +0.051    0        0          1,406,270     81880a2
 22  GRT; stopped in ECO      -0.164   -2.977   +0.015    0        0 router   not measured  8ca6371
 23  make signoff, FAIL        +0.103   0        +0.055    0        0 router   1,425,012     bc114e3
+24  make signoff, empty build +0.110   0        +0.051    0        0 router   1,425,122     d4855fc
+25  ECO on, make signoff PASS +0.110   0        +0.051    0        0          1,425,122     d4855fc
 === ========================= ======== ======== ========= ======== ========== ============= =======

@@ -9,49 +9,54 @@ and basis terms. The block has full scan, clock gating, memory BIST and an IEEE 
 size is about 78,000 logic cells at four lanes (the first plan of 32,000 was corrected after trial
 synthesis), against a ceiling of 156,000.
 
-![routed layout, run 23](runs/23_routed.png)
+![routed layout, run 25](runs/25_routed.png)
 
-**Release 1.1 of `echo_canceller` is not signed off.** Run 23 (`make signoff THREADS=8 SIGNOFF_THREADS=8`
-from an empty build folder; `runs/23_release.rst` gives its commits) built the block with spare cells,
-port registers in their window and the hand-off views committed in `views/`. Its sign-off run failed on
-two checks. The mutants check drew a new set of mutants and caught 25 of 30 over all modules (83.3%, bar
-85%), which stands in `signoff/pending`. Its drc check was cut off when its KLayout processes were
-stopped by hand together with an unrelated DRC run; `signoff run --only drc,rebuilt` at the release
-commit 953eac8 ran it again and it passed, 3 of 3 items. Every other sign-off check passed. Of the project's own checks, the clock
-check fails on five port registers 2 to 9 ps early, which stands in `signoff/pending` as well. Release 1.0 (run 21, `SIGNOFF PASS`) stays the
-last signed-off database. Figures below come from run 23 unless another run is named.
+**Release 1.1 of `echo_canceller` is signed off.** Its flow is that of commit d4855fc, and its views and
+recorded figures are those of commit 62c6df3. Run 25 resumed run 23's build folder from the ECO stage
+at d4855fc (no earlier stage's inputs had changed) and then ran `make signoff THREADS=8 SIGNOFF_THREADS=3
+RECORD=1` at 9932d07, which gave `SIGNOFF PASS` (30 checks passed) with every own check passing, the BIST
+case included. Run 24, `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at
+d4855fc, built the same database: its eleven views, and the sha256 of its GDS and SPEF, equal run 25's
+byte for byte. `signoff run --release` on run 25's build folder at 62c6df3 gave `SIGNOFF PASS` with 32 checks
+passed, the release bars, the planted integration-table fault and the 19 recorded figures included. `runs/24_release.rst` records both runs. Figures below come from run 25
+unless another run is named.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
 asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
-(53.9% utilization at global placement, 55.9% with placement's buffers and the spare cells).
+(53.9% utilization at global placement, 55.9% with placement's buffers and the spare cells, 58.9% routed).
 
-| Target | Limit | Measured, run 23 | Status |
+| Target | Limit | Measured, run 25 | Status |
 |---|---|---|---|
 | Throughput | 256 cycles per sample per channel | 256 | met (signoff bench) |
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
-| Line and branch coverage | 90% | 3 of 3 items | met (signoff coverage) |
-| Mutants caught | 85% over all modules, 70% in control | 83.3% (25 of 30), control passed | open (pending) |
-| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.103 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
-| Hold, every mode and corner | slack >= 0 | +0.055 ns, fast corner (run 21: +0.051) | met |
+| Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
+| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20) | met (signoff mutants); see the note below |
+| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.110 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 21: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
-| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.298 ns, 119.1 ps | met (signoff clocks, 32 of 32) |
-| Insertion delay | at most 3.0 ns | 2.820 ns | met (own clock check) |
+| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.306 ns, 119.1 ps | met (signoff clocks, 32 of 32) |
+| Insertion delay | at most 3.0 ns | 2.827 ns | met (own clock check) |
 | SRAM clock lead | 0.92 to 3.37 ns | 1.350 to 1.745 ns | met (own clock check) |
-| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.691 to 2.820 ns, 5 of 92 early by 2 to 9 ps (run 21: 21 of 92, 2.618 ns) | open, pending (own clock check, now failing outside) |
-| Logic cells | at most 156,000 | 78,311 (cell area 1,425,012 um2, run 21: 1,406,270) | met (signoff size) |
+| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.703 to 2.827 ns, all 92 inside (run 21: 21 early, down to 2.618 ns) | met (own clock check) |
+| Logic cells | at most 156,000 | 78,311 (cell area 1,425,122 um2, run 21: 1,406,270) | met (signoff size) |
 | Spare cells | a group in every region, every register within 300 um | 1,196 cells in 52 groups, 274.4 um | met (own floorplan check) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
-| DRC (main rules) | clean | 3 of 3 items, no marker (rerun at 953eac8) | met |
+| DRC (main rules) | clean | 3 of 3 items, no marker | met (signoff drc) |
 | LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
-| Extra DRC rules | | 46 of 47 groups ended on run 23's GDS, 2 markers (M2.c1) inside the kit's SRAM row decoder; pSD and the five LU rules did not end | open |
-| Static IR drop | 1.6% | passed | met (signoff ir) |
+| Extra DRC rules (own run) | clean | every group ended but LU.c1, still running at this writing; M2 gives 2 M2.c1 markers inside the kit's SRAM row decoder in deep mode only, none flat | open (LU.c1) |
+| Static IR drop | 1.6% | 0.617% | met (signoff ir) |
 | Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 9.25 mV, VSS 6.42 mV; 0.93 of it (Metal1 rails) | met (own check) |
-| BIST power and drop | | 73.7 mW against 177.8 mW for the workload (run 22's filled database) | measured; the workload binds the grid |
+| BIST power and drop | both limits at the higher case | 74.8 mW against 178.9 mW for the workload; at 1.25 times VDD 5.99 mV, Metal1 0.64 | met; the workload binds the grid |
 | Hand-off views | equal to the committed `views/` | 12 of 12 | met (signoff rebuilt) |
-| Power, peak workload window | | 178.8 mW (run 21: 177.8 mW) at the typical corner | measured |
+| Power, peak workload window | | 178.9 mW (run 21: 177.8 mW) at the typical corner | measured |
 
 The block is one flat level, so sign-off's timing is already flat, with the SRAMs by their Liberty views.
+
+The mutants check depends on the machine's load. Sign-off sets mutant 7 aside by a proof with a limit of
+22 s of processor time; in run 23, on a machine shared with a second flow run, that proof was cut off
+and the count fell to 25 of 30 (83.3%). Runs 24 and 25 and a run of the check alone set it aside. No port
+shows mutant 7 (`tb/README.rst`, section 8), so a loaded machine can fail this check with nothing changed.
 
 ## Changes from release 1.0
 
@@ -59,32 +64,33 @@ The block is one flat level, so sign-off's timing is already flat, with the SRAM
   XOR2, XNOR2, two buffers, ties and two scan flops with reset) in every 250 um tile of each clock region
   and beside the north, west and east port registers and the TAP (`doc/specification.rst`, section 13).
   The floorplan check fails on a region without a group and on a register more than 300 um from one.
-- Port registers: the tree aims them 0.05 ns late, and the ECO sizes their stages on the routed arrivals
-  and adds a stage where sizing falls short. The clock check now fails on a port register outside
-  2.70 to 2.85 ns.
+- Port registers: the tree aims them 0.05 ns late, and the ECO sizes their stages on the routed arrivals,
+  adds a stage where sizing falls short, and aims 0.02 ns inside each end of the window. The clock check
+  fails on a port register outside 2.70 to 2.85 ns.
 - BIST power: the bench's march window is found from a trace, and sign-off's power and ir run on it
   (`make bist-ir`, run by `make signoff`).
 - Hand-off views in `views/`, compared with each run's by sign-off. The GDS is written with fixed dates,
-  and the SPEF copies get a fixed date line, so their sha256 repeats.
+  and the SPEF copies get a fixed date line, so their sha256 repeats (shown by runs 24 and 25).
 - The integration notes' outline, pin and tap tables are read back from the final database by sign-off.
 - `scripts/drc_extra_groups.sh` runs the kit's extra-rule deck group by group with times.
+- Cost against release 1.0: 18,852 um2 of cell area (1.3%), 1.0 mW of the workload's power; setup
+  gained 57 ps, hold is unchanged.
 
 ## Open items
 
-- Port registers' arrival: five north port registers (`u_north_rx.sample_q`) arrive at 2.691 to
-  2.698 ns, under the window's 2.70 ns; the clock check now fails on them, and the row stands in
-  `signoff/pending`. Run 21 had 21 registers down to 2.618 ns.
-- Mutants: run 23's draw kept mutant 7 (`u_tap.mbist_inject` stuck at 0), which earlier draws set aside,
-  and set 24 and 27 aside instead; 25 of 30 are caught against the bar of 85%. Mutants 9, 12, 17, 18, 95
-  and 102 were each given directed tries (`tb/README.rst`, section 8) without a stimulus within the
-  specification that shows them. No test for mutant 7 has been written yet.
-- Release check: `signoff run --release` was not run on run 23, since the mutants miss leaves the run open.
-  A whole `make signoff` at the release commit itself, which would show that a rebuild repeats the
-  committed views, has not been run.
-- Extra DRC rules on run 23's GDS: 46 of the 47 short groups ended, with 2 markers of M2.c1 (Metal2
-  endcap enclosure of Via1) inside the kit's cell RM_IHPSG13_2P_ROWDEC6; the same group found none on the
-  kit's SRAM GDS alone, and the cause is not found. The pSD group and the five LU rules were stopped
-  unfinished (`runs/23_release.rst`).
+- Extra DRC rules: on the release GDS every group of the kit's extra-rule deck ended except LU.c1, which
+  was still running when this README was written. The M2 group's two M2.c1 markers in the kit's
+  RM_IHPSG13_2P_ROWDEC6 come from KLayout's deep mode only: run flat, the rule finds none on the block.
+  The SRAM in the block's GDS equals the kit's in every shape, and the order of its instances triggers the
+  markers (`runs/24_release.rst`, section 6). M2.c and M2.d were not repeated flat.
+- Run 24's release check: `signoff run --release` on the build folder that run 24 built from empty was
+  still running when this README was written; its own `make signoff` sign-off step ran at d4855fc,
+  whose committed views were run 23's, and was stopped by hand.
+- Mutants: mutant 7 passes only when sign-off's proof ends within its processor-time limit, which a
+  loaded machine can prevent (see above). Survivors 9, 12, 17, 18, 95 and 102 have no stimulus within the
+  specification that shows them (`tb/README.rst`, section 8).
+- Port registers: the lowest arrives at 2.703 ns, 3 ps inside the window. The routing after the ECO's
+  timing moved it by 17 ps, against the ECO's guard of 20 ps.
 - SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
   counted accesses give 4.11 mW (`runs/22_bist_power.rst`).
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
