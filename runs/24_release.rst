@@ -19,16 +19,17 @@ Two runs of that flow were started at 08:31 UTC on the same machine, so
 that the views could be committed before a run from an empty build folder
 reached its sign-off step. They are given in the next table.
 
-=== ======================================================= ================================
-Run Command                                                 Build folder
-=== ======================================================= ================================
-24  ``make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1``,    empty at the start
-    clean checkout of d4855fc
-25  ``make gds handoff image THREADS=8`` then ``make          run 23's, whose stage keys up to
-    views-built integration-tables`` at d4855fc (9,353 s),    the fill stage equal those of
-    then ``make signoff THREADS=8 SIGNOFF_THREADS=3           d4855fc, so it ran from the ECO
-    RECORD=1`` at 9932d07                                      stage on
-=== ======================================================= ================================
+=== ========================================== ===============================
+Run Commands                                   Build folder
+=== ========================================== ===============================
+24  ``make signoff THREADS=8 SIGNOFF_THREADS=8 empty at the start
+    RECORD=1`` in a clean checkout of d4855fc
+25  ``make gds handoff image THREADS=8`` and   run 23's, whose stage keys up
+    ``make views-built integration-tables`` at to the fill stage equal those
+    d4855fc (9,353 s), then ``make signoff     of d4855fc, so it ran from the
+    THREADS=8 SIGNOFF_THREADS=3 RECORD=1`` at  ECO stage on
+    9932d07
+=== ========================================== ===============================
 
 Run 25's views were committed at 9932d07, and its sign-off figures at
 62c6df3. In its ``make signoff`` every flow stage reported its inputs
@@ -186,7 +187,7 @@ LU.d      3,366     ended   none
 LU.d1     3,242     ended   none
 pSD       3,101     ended   none
 LU.c      1,150     ended   none
-LU.c1     over 3,600 running  none so far
+LU.c1     >3,600    running none so far
 Gat       556       ended   none
 Cnt       513       ended   none
 NW        474       ended   none
