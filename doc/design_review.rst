@@ -59,7 +59,9 @@ count of the march puts the banks about 22 mW above sign-off's figure, which
 still leaves the BIST mode near half of the workload. At 1.25 times the BIST
 power the drop is 6.00 mV on VDD, against 9.23 mV for the workload, and the
 worst current density is 0.69 of the limit on the Metal1 rails, against 0.87,
-so the workload binds the grid.
+so the workload binds the grid. On the release database (run 25) the same
+measurement gave 74.8 mW against 178.9 mW, and 5.99 mV against 9.25 mV on
+VDD at 1.25 times, with 0.64 against 0.93 of the density limit on Metal1.
 
 3 Second review
 ===============
