@@ -36,8 +36,7 @@ Run 25's views were committed at 9932d07, and its sign-off figures at
 unchanged, so the sign-off run judged the database that the first command
 had built. ``signoff run signoff/echo_canceller.toml --release -j 4`` ran
 on run 25's build folder at 62c6df3 (section 5). Run 24 is the rebuild from
-an empty folder. Its state when this record was written is given in
-section 7.
+an empty folder, given in section 7.
 
 2 Port registers
 ================
@@ -187,14 +186,17 @@ LU.d      3,366     ended   none
 LU.d1     3,242     ended   none
 pSD       3,101     ended   none
 LU.c      1,150     ended   none
-LU.c1     >3,600    running none so far
+LU.c1     >6,000    running none so far
 Gat       556       ended   none
 Cnt       513       ended   none
 NW        474       ended   none
 M2        103       ended   2 (M2.c1)
 ========= ========= ======= ==============================
 
-Every other group ended within 473 s without a marker. The 51 decks that
+LU.c1 was held from 12:50 to 13:26 (SIGSTOP and SIGCONT), so that run
+25's release check had the cores, and it had run for over 6,000 s without
+ending when this record was written. Every other group ended within 473 s
+without a marker. The 51 decks that
 ended took 20,629 s of one core in all. The LU rules ran 19 to 76 min each
 on one core, and pSD 52 min, which is why the deck run whole had never
 ended on earlier layouts within the time it was given.
@@ -256,6 +258,20 @@ of that commit would have failed as well. That step was stopped by hand at
 13:24, a few minutes in, and the own checks after it did not run. Since
 its GDS, parasitics and netlists equal run 25's, run 25's own checks stand
 for it.
-``signoff run signoff/echo_canceller.toml --release -j 8`` on run 24's
-build folder at 62c6df3 was started at 13:25 and had not ended when this
-record was written.
+``signoff run signoff/echo_canceller.toml --release -j 8`` then ran on run
+24's build folder at 62c6df3 from 13:25, in 2,289 s. Its figures equal run
+25's to the last digit (setup +0.109646 ns, hold +0.050672 ns, 178.863 mW,
+1,425,122 um2, port skew 0.306 ns, drop 0.617%, mutants 86.7%).
+
+.. code-block:: text
+
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1638 s
+   PASS  faults       1 of 1 items passed, 7 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS echo_canceller: 32 passed; not applicable: frozen, levels
+
+So the build from an empty folder passes the release check at the release
+commit. It falls short of one whole ``make signoff`` at the release commit
+only in that its own ``make signoff`` ran the sign-off step at d4855fc,
+and not at 62c6df3, and stopped there.

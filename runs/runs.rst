@@ -42,6 +42,6 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 21  make signoff, PASS        +0.053   0        +0.051    0        0          1,406,270     81880a2
 22  GRT; stopped in ECO       -0.164   -2.977   +0.015    0        0 router   not measured  8ca6371
 23  make signoff, FAIL        +0.103   0        +0.055    0        0 router   1,425,012     bc114e3
-24  make signoff, empty build +0.110   0        +0.051    0        0 router   1,425,122     d4855fc
+24  from empty, release PASS  +0.110   0        +0.051    0        0          1,425,122     d4855fc
 25  ECO on, make signoff PASS +0.110   0        +0.051    0        0          1,425,122     d4855fc
 === ========================= ======== ======== ========= ======== ========== ============= =======

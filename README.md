@@ -17,8 +17,10 @@ at d4855fc (no earlier stage's inputs had changed) and then ran `make signoff TH
 RECORD=1` at 9932d07, which gave `SIGNOFF PASS` (30 checks passed) with every own check passing, the BIST
 case included. Run 24, `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at
 d4855fc, built the same database: its eleven views, and the sha256 of its GDS and SPEF, equal run 25's
-byte for byte. `signoff run --release` on run 25's build folder at 62c6df3 gave `SIGNOFF PASS` with 32 checks
-passed, the release bars, the planted integration-table fault and the 19 recorded figures included. `runs/24_release.rst` records both runs. Figures below come from run 25
+byte for byte. `signoff run --release` at the release commit 62c6df3 gave `SIGNOFF PASS` with 32 checks
+passed (the release bars, the planted integration-table fault and the 19 recorded figures included), on
+run 25's build folder and again on run 24's, with equal figures. Run 24's own `make signoff` had run its
+sign-off step at d4855fc, which still held run 23's views, and that step was stopped by hand. `runs/24_release.rst` records both runs. Figures below come from run 25
 unless another run is named.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
@@ -83,9 +85,9 @@ shows mutant 7 (`tb/README.rst`, section 8), so a loaded machine can fail this c
   RM_IHPSG13_2P_ROWDEC6 come from KLayout's deep mode only: run flat, the rule finds none on the block.
   The SRAM in the block's GDS equals the kit's in every shape, and the order of its instances triggers the
   markers (`runs/24_release.rst`, section 6). M2.c and M2.d were not repeated flat.
-- Run 24's release check: `signoff run --release` on the build folder that run 24 built from empty was
-  still running when this README was written; its own `make signoff` sign-off step ran at d4855fc,
-  whose committed views were run 23's, and was stopped by hand.
+- Run 24 (from an empty build folder) passed the release check at 62c6df3, but its own `make signoff`
+  ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
+  its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
 - Mutants: mutant 7 passes only when sign-off's proof ends within its processor-time limit, which a
   loaded machine can prevent (see above). Survivors 9, 12, 17, 18, 95 and 102 have no stimulus within the
   specification that shows them (`tb/README.rst`, section 8).
