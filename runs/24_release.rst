@@ -54,7 +54,7 @@ project's clock check passes. Its lines for func are quoted below.
    Port registers: 92, 2.703 to 2.827 ns (mean 2.757), 0 outside 2.70 to 2.85 ns, the specification's window
    CLOCK TREE PASS: insertion delay within 3.0 ns in every mode
 
-The lowest register again came out 17 ps under what the ECO aimed at, so
+The lowest register again came out at least 17 ps under what the ECO aimed at, so
 the guard of 0.02 ns leaves 3 ps. The port budgets' slacks in func at the
 slow corner, from the flow's read-back of the hand-off constraints, are
 given in the next table with run 21's. Hold at the fast corner is +0.051 ns

@@ -92,7 +92,7 @@ shows mutant 7 (`tb/README.rst`, section 8), so a loaded machine can fail this c
   loaded machine can prevent (see above). Survivors 9, 12, 17, 18, 95 and 102 have no stimulus within the
   specification that shows them (`tb/README.rst`, section 8).
 - Port registers: the lowest arrives at 2.703 ns, 3 ps inside the window. The routing after the ECO's
-  timing moved it by 17 ps, against the ECO's guard of 20 ps.
+  timing moved it by at least 17 ps, against the ECO's guard of 20 ps.
 - SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
   counted accesses give 4.11 mW (`runs/22_bist_power.rst`).
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
