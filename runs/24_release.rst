@@ -103,12 +103,14 @@ and the ECO's other changes. Setup gained 57 ps and hold lost 0.2 ps.
 The power of the spares and of the port stages was not measured apart.
 
 The mutants check caught 26 of 30 with mutant 7 set aside by rule, as on a
-quiet machine earlier in the day. In run 23, which shared the machine with
+run of the check alone earlier in the day. In run 23, which shared the machine with
 a second flow run, sign-off's proof for setting mutant 7 aside was stopped
 at its limit of 22 s of processor time, and the count fell to 25 of 30.
 The bench's notes (``tb/README.rst``, section 8) give the reasoning that no
-port shows mutant 7. A sign-off run on a loaded machine can therefore still
-fail on this draw.
+port shows mutant 7. The proof's own time was 12.4 to 13.0 s in these runs,
+and it was cut off at 17.3 s in a run of the test command at b0bd948, which
+failed its function step with 25 of 30. The check's verdict on this draw is
+therefore not repeatable.
 
 4 Own checks and the BIST case
 ==============================
@@ -186,16 +188,20 @@ LU.d      3,366     ended   none
 LU.d1     3,242     ended   none
 pSD       3,101     ended   none
 LU.c      1,150     ended   none
-LU.c1     >6,000    running none so far
+LU.c1     8,730     stopped none written
 Gat       556       ended   none
 Cnt       513       ended   none
 NW        474       ended   none
 M2        103       ended   2 (M2.c1)
 ========= ========= ======= ==============================
 
-LU.c1 was held from 12:50 to 13:26 (SIGSTOP and SIGCONT), so that run
-25's release check had the cores, and it had run for over 6,000 s without
-ending when this record was written. Every other group ended within 473 s
+LU.c1 did not end. It was held from 12:50 to 13:26 (SIGSTOP and SIGCONT),
+so that run 25's release check had the cores, and was stopped at 14:57
+after 8,730 s of processor time. Its log's last line, at 12:03, is the
+derived layer ``Abut_PWell_Tie``, so it spent almost three hours on the
+next one, ``Abut_PWell_Tie_NAct`` (N+ Activ touching those well ties), and
+never reached the rule's contact growth. LU.c1 therefore remains unchecked on the block. The time in the
+table is processor time. Every other group ended within 473 s
 without a marker. The 51 decks that
 ended took 20,629 s of one core in all. The LU rules ran 19 to 76 min each
 on one core, and pSD 52 min, which is why the deck run whole had never

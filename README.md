@@ -33,7 +33,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
-| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20) | met (signoff mutants); see the note below |
+| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, not repeatable (note below) |
 | Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.110 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
 | Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 21: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
@@ -46,7 +46,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Global-route overflow, router violations | none | 0 and 0 | met |
 | DRC (main rules) | clean | 3 of 3 items, no marker | met (signoff drc) |
 | LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
-| Extra DRC rules (own run) | clean | every group ended but LU.c1, still running at this writing; M2 gives 2 M2.c1 markers inside the kit's SRAM row decoder in deep mode only, none flat | open (LU.c1) |
+| Extra DRC rules (own run) | clean | every group ended without a marker but LU.c1, stopped unfinished after 8,730 s; M2 gives 2 M2.c1 markers inside the kit's SRAM row decoder in deep mode only, none flat | open (LU.c1) |
 | Static IR drop | 1.6% | 0.617% | met (signoff ir) |
 | Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 9.25 mV, VSS 6.42 mV; 0.93 of it (Metal1 rails) | met (own check) |
 | BIST power and drop | both limits at the higher case | 74.8 mW against 178.9 mW for the workload; at 1.25 times VDD 5.99 mV, Metal1 0.64 | met; the workload binds the grid |
@@ -55,10 +55,12 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 
 The block is one flat level, so sign-off's timing is already flat, with the SRAMs by their Liberty views.
 
-The mutants check depends on the machine's load. Sign-off sets mutant 7 aside by a proof with a limit of
-22 s of processor time; in run 23, on a machine shared with a second flow run, that proof was cut off
-and the count fell to 25 of 30 (83.3%). Runs 24 and 25 and a run of the check alone set it aside. No port
-shows mutant 7 (`tb/README.rst`, section 8), so a loaded machine can fail this check with nothing changed.
+The mutants check is at its bar, and its verdict on this draw is not repeatable. Sign-off sets mutant 7
+aside by a proof limited to 22 s of processor time, and that proof's own time varied from 12.4 s to more
+than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
+in two runs of the check alone (26 of 30), and was cut off in run 23 and in a run of the test command at
+b0bd948 (25 of 30, 83.3%, which fails the test command's function step). No port shows mutant 7
+(`tb/README.rst`, section 8), so no test can catch it; a run can fail on it with nothing changed.
 
 ## Changes from release 1.0
 
@@ -80,17 +82,19 @@ shows mutant 7 (`tb/README.rst`, section 8), so a loaded machine can fail this c
 
 ## Open items
 
-- Extra DRC rules: on the release GDS every group of the kit's extra-rule deck ended except LU.c1, which
-  was still running when this README was written. The M2 group's two M2.c1 markers in the kit's
+- Extra DRC rules: on the release GDS every group of the kit's extra-rule deck ended except LU.c1 (latch-up,
+  abutted well ties), which was stopped unfinished after 8,730 s of one core; LU.c1 is unchecked. The M2 group's two M2.c1 markers in the kit's
   RM_IHPSG13_2P_ROWDEC6 come from KLayout's deep mode only: run flat, the rule finds none on the block.
   The SRAM in the block's GDS equals the kit's in every shape, and the order of its instances triggers the
   markers (`runs/24_release.rst`, section 6). M2.c and M2.d were not repeated flat.
 - Run 24 (from an empty build folder) passed the release check at 62c6df3, but its own `make signoff`
   ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
   its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
-- Mutants: mutant 7 passes only when sign-off's proof ends within its processor-time limit, which a
-  loaded machine can prevent (see above). Survivors 9, 12, 17, 18, 95 and 102 have no stimulus within the
-  specification that shows them (`tb/README.rst`, section 8).
+- Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
+  mutant 7 ends (see above); `make ci` at b0bd948 failed on it. A pending row cannot hold it, since the
+  check then fails on every run in which the proof ends. Survivors 9, 12, 17, 18, 95 and 102 have no
+  stimulus within the specification that shows them (`tb/README.rst`, section 8); a test that catches one
+  of them would put the check above its bar whatever happens to mutant 7.
 - Port registers: the lowest arrives at 2.703 ns, 3 ps inside the window. The routing after the ECO's
   timing moved it by at least 17 ps, against the ECO's guard of 20 ps.
 - SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
