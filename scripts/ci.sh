@@ -17,6 +17,7 @@ PLACED=build/flow/results/ihp-sg13g2/echo_canceller/base/3_2_place_spares.odb
 
 passed=0
 failed=0
+failed_steps=""
 
 step() {
   local name=$1
@@ -29,6 +30,7 @@ step() {
     echo "=== PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
     echo "=== FAIL $name ($((SECONDS - start)) s)"
   fi
 }
@@ -115,7 +117,11 @@ step handoff_lef_bad  5 make check-handoff-lef-bad
 step handoff_sdc_bad  5 make check-handoff-sdc-bad
 step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
-step function        30 verdict build/constraints/function.log "$CONFIG" -j "$THREADS" \
+# Two jobs, not eight. Sign-off sets mutant 7 aside by a proof limited to 22 s
+# of processor time, and the proof slows with the jobs beside it. On a quiet
+# machine it took 14.0 s with two jobs, 14.6 s with four and 16.9 s with
+# eight, and with eight beside a flow run it was stopped at 17.3 s.
+step function        30 verdict build/constraints/function.log "$CONFIG" -j 2 \
                         --only lock,design,bench,coverage,mutants --out build/signoff/echo_canceller.function
 step flow            90 make flow-ci
 step early           20 verdict build/constraints/early.log "$CONFIG" -j "$THREADS" --early "$PLACED"
@@ -123,5 +129,5 @@ step floorplan        5 floorplan_check
 step spare_faults     5 make check-floorplan-spares
 step scan_shift      10 make check-scan-shift
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
 [ "$failed" -eq 0 ]
