@@ -59,8 +59,10 @@ The mutants check is at its bar, and its verdict on this draw is not repeatable.
 aside by a proof limited to 22 s of processor time, and that proof's own time varied from 12.4 s to more
 than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
 in two runs of the check alone (26 of 30), and was cut off in run 23 and in a run of the test command at
-b0bd948 (25 of 30, 83.3%, which fails the test command's function step). No port shows mutant 7
-(`tb/README.rst`, section 8), so no test can catch it; a run can fail on it with nothing changed.
+b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The proof slows with the jobs
+beside it (16.9 s with eight, 14.0 s with two, on a quiet machine), so the test command now runs that
+step with two jobs; its first run so, at ae2a007, took 15.0 s and caught 26 of 30. No port shows mutant
+7 (`tb/README.rst`, section 8), so no test can catch it; a run can still fail on it with nothing changed.
 
 ## Changes from release 1.0
 
@@ -91,7 +93,8 @@ b0bd948 (25 of 30, 83.3%, which fails the test command's function step). No port
   ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
   its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
 - Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
-  mutant 7 ends (see above); `make ci` at b0bd948 failed on it. A pending row cannot hold it, since the
+  mutant 7 ends (see above); `make ci` at b0bd948 failed on it, and the test command now runs the check
+  with two jobs, which leaves the proof a few seconds. A pending row cannot hold it, since the
   check then fails on every run in which the proof ends. Survivors 9, 12, 17, 18, 95 and 102 have no
   stimulus within the specification that shows them (`tb/README.rst`, section 8); a test that catches one
   of them would put the check above its bar whatever happens to mutant 7.
