@@ -57,6 +57,23 @@ check-floorplan-spares:
 	test $$status -eq 1 && grep -q "^FAIL spare_groups: .*no group in lane2$$" $(CHECKS)/floorplan_spares.log
 
 # ------------------------------------------------------------------------------
+# Extra DRC rules in tiles
+# ------------------------------------------------------------------------------
+
+# LU.c1 of the kit's extra rules ends on the block only in tiles. Both modes
+# must find the three planted ties of tests/cases/lu_planted.py at the same
+# places, the one across the tile edge included.
+check-drc-tiled-planted:
+	@mkdir -p $(CHECKS)/lu_planted
+	$${PYTHON_EXE:-python3} tests/cases/lu_planted.py $(CHECKS)/lu_planted/planted.gds
+	for mode in flat tiled; do \
+	  status=0; TOPCELL=planted CORES=0-$$(($$(nproc) - 1)) JOBS=1 RUN_MODE=$$mode TILE_UM=300 BORDER_UM=20 LIMIT=5m \
+	    scripts/drc_extra_groups.sh $(CHECKS)/lu_planted/planted.gds $(CHECKS)/lu_planted/$$mode LU.c1 || status=$$?; \
+	  test $$status -eq 1 && grep -q "^LU.c1 .* ended .* markers 3$$" $(CHECKS)/lu_planted/$$mode/markers.txt || exit 1; \
+	done
+	cmp $(CHECKS)/lu_planted/flat/marker_places.txt $(CHECKS)/lu_planted/tiled/marker_places.txt
+
+# ------------------------------------------------------------------------------
 # Scan shift through every chain
 # ------------------------------------------------------------------------------
 

@@ -117,6 +117,7 @@ step handoff_lef_bad  5 make check-handoff-lef-bad
 step handoff_sdc_bad  5 make check-handoff-sdc-bad
 step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
+step drc_tiled_planted 5 make check-drc-tiled-planted
 # Two jobs, not eight. Sign-off sets mutant 7 aside by a proof limited to 22 s
 # of processor time, and the proof slows with the jobs beside it. On a quiet
 # machine it took 14.0 s with two jobs, 14.6 s with four and 16.9 s with

@@ -16,6 +16,8 @@ CORES=${CORES:-11-14}
 JOBS=${JOBS:-4}
 THREADS=${THREADS:-1}
 RUN_MODE=${RUN_MODE:-deep}
+TILE_UM=${TILE_UM:-300}
+BORDER_UM=${BORDER_UM:-20}
 ORDER_FROM=${ORDER_FROM:-}
 
 # A group still running after LIMIT is stopped and listed as not ended. A
@@ -47,6 +49,15 @@ start = lines.index("$start_time = Time.now") + 1
 first_rule = next(i for i in range(start, len(lines)) if lines[i].startswith("-> "))
 tail = next(i for i in range(first_rule, len(lines)) if lines[i].startswith("puts("))
 prologue, epilogue = lines[:start], lines[tail:]
+
+# A tiled mode beside the kit's flat and deep ones. LU.c1 did not end on the
+# whole block in either, and ran to its end in tiles of 300 um.
+flat_case = ["  when 'flat'", "    flat"]
+at = next((i for i in range(len(prologue) - 1) if prologue[i:i + 2] == flat_case), None)
+if at is None:
+    sys.exit("run mode switch not found in the deck's prologue")
+prologue[at + 2:at + 2] = ["  when 'tiled'", "    flat", "    tiles($tile_um.to_f.um)",
+                           "    tile_borders($border_um.to_f.um)"]
 
 definitions = OrderedDict()
 for line in lines[start:first_rule]:
@@ -144,6 +155,7 @@ run_group() {
         klayout -b -r "$deck" \
         -rd input="$GDS" -rd topcell="$TOPCELL" -rd report="$out.lyrdb" \
         -rd log="$out.log" -rd threads="$THREADS" -rd run_mode="$RUN_MODE" \
+        -rd tile_um="$TILE_UM" -rd border_um="$BORDER_UM" \
         > "$out.out" 2>&1
     status=$?
     set -e
@@ -156,7 +168,7 @@ run_group() {
     echo "$group $state $((end - start)) $(date -u -d @"$start" +%H:%M:%S)" >> "$OUTDIR/times.txt"
 }
 export -f run_group
-export OUTDIR GDS TOPCELL CORES THREADS RUN_MODE LIMIT RULE_LIMIT
+export OUTDIR GDS TOPCELL CORES THREADS RUN_MODE TILE_UM BORDER_UM LIMIT RULE_LIMIT
 
 # Short groups first, by the times of an earlier run when one is given
 if [ $# -gt 0 ]; then
