@@ -46,7 +46,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Global-route overflow, router violations | none | 0 and 0 | met |
 | DRC (main rules) | clean | 3 of 3 items, no marker | met (signoff drc) |
 | LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
-| Extra DRC rules (own run) | clean | every group ended without a marker but LU.c1, stopped unfinished after 8,730 s; M2 gives 2 M2.c1 markers inside the kit's SRAM row decoder in deep mode only, none flat | open (LU.c1) |
+| Extra DRC rules (own run) | clean | every deck ended without a marker: LU.c1 in tiles of 300 um (1,108 s), M2 flat (its 2 deep-mode M2.c1 markers are the checker's), the rest deep | met (`runs/25_extra_drc.rst`) |
 | Static IR drop | 1.6% | 0.617% | met (signoff ir) |
 | Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 9.25 mV, VSS 6.42 mV; 0.93 of it (Metal1 rails) | met (own check) |
 | BIST power and drop | both limits at the higher case | 74.8 mW against 178.9 mW for the workload; at 1.25 times VDD 5.99 mV, Metal1 0.64 | met; the workload binds the grid |
@@ -78,17 +78,17 @@ step with two jobs; its first run so, at ae2a007, took 15.0 s and caught 26 of 3
 - Hand-off views in `views/`, compared with each run's by sign-off. The GDS is written with fixed dates,
   and the SPEF copies get a fixed date line, so their sha256 repeats (shown by runs 24 and 25).
 - The integration notes' outline, pin and tap tables are read back from the final database by sign-off.
-- `scripts/drc_extra_groups.sh` runs the kit's extra-rule deck group by group with times.
+- `scripts/drc_extra_groups.sh` runs the kit's extra-rule deck group by group with times, in deep, flat or
+  tiled mode.
 - Cost against release 1.0: 18,852 um2 of cell area (1.3%), 1.0 mW of the workload's power; setup
   gained 57 ps, hold is unchanged.
 
 ## Open items
 
-- Extra DRC rules: on the release GDS every group of the kit's extra-rule deck ended except LU.c1 (latch-up,
-  abutted well ties), which was stopped unfinished after 8,730 s of one core; LU.c1 is unchecked. The M2 group's two M2.c1 markers in the kit's
-  RM_IHPSG13_2P_ROWDEC6 come from KLayout's deep mode only: run flat, the rule finds none on the block.
-  The SRAM in the block's GDS equals the kit's in every shape, and the order of its instances triggers the
-  markers (`runs/24_release.rst`, section 6). M2.c and M2.d were not repeated flat.
+- Extra DRC rules: LU.c1 ends on the block only in KLayout's tiled mode (tiles of 300 um, borders of 20 um
+  against the rule's 6 um), where it found no marker; in deep and flat mode it ran 8,730 s and 4,522 s
+  without ending. The planted case `make check-drc-tiled-planted` shows both modes flag the same ties.
+  Sign-off still leaves the extra rules out.
 - Run 24 (from an empty build folder) passed the release check at 62c6df3, but its own `make signoff`
   ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
   its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
