@@ -118,11 +118,12 @@ step handoff_sdc_bad  5 make check-handoff-sdc-bad
 step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
 step drc_tiled_planted 5 make check-drc-tiled-planted
-# Two jobs, not eight. Sign-off sets mutant 7 aside by a proof limited to 22 s
-# of processor time, and the proof slows with the jobs beside it. On a quiet
-# machine it took 14.0 s with two jobs, 14.6 s with four and 16.9 s with
-# eight, and with eight beside a flow run it was stopped at 17.3 s.
-step function        30 verdict build/constraints/function.log "$CONFIG" -j 2 \
+# One job, since sign-off sets mutant 7 aside by a proof limited to 22 s of
+# processor time, and the proof slows with the jobs beside it. On a quiet
+# machine it took 16.9 s with eight jobs, 14.6 s with four and 14.0 s with
+# two. Beside a detailed route it was stopped at 17.6 s with two, and ended
+# at 18.4 s with one, where the step took 1,773 s.
+step function        50 verdict build/constraints/function.log "$CONFIG" -j 1 \
                         --only lock,design,bench,coverage,mutants --out build/signoff/echo_canceller.function
 step flow            90 make flow-ci
 step early           20 verdict build/constraints/early.log "$CONFIG" -j "$THREADS" --early "$PLACED"

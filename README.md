@@ -60,9 +60,11 @@ aside by a proof limited to 22 s of processor time, and that proof's own time va
 than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
 in two runs of the check alone (26 of 30), and was cut off in run 23 and in a run of the test command at
 b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The proof slows with the jobs
-beside it (16.9 s with eight, 14.0 s with two, on a quiet machine), so the test command now runs that
-step with two jobs; its first run so, at ae2a007, took 15.0 s and caught 26 of 30. No port shows mutant
-7 (`tb/README.rst`, section 8), so no test can catch it; a run can still fail on it with nothing changed.
+beside it (16.9 s with eight, 14.0 s with two, on a quiet machine) and with other work on the machine: beside
+a flow run's routing it was cut off at 17.6 s with two jobs in `make ci` at 5ea9a22, and ended at 18.4 s
+with one. The test command now runs that check with one job, and its verdict holds only on a machine
+without other heavy work. No port shows mutant 7 (`tb/README.rst`, section 8), so no test can catch it; a
+run can still fail on it with nothing changed.
 
 ## Changes from release 1.0
 
@@ -93,8 +95,8 @@ step with two jobs; its first run so, at ae2a007, took 15.0 s and caught 26 of 3
   ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
   its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
 - Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
-  mutant 7 ends (see above); `make ci` at b0bd948 failed on it, and the test command now runs the check
-  with two jobs, which leaves the proof a few seconds. A pending row cannot hold it, since the
+  mutant 7 ends (see above); `make ci` failed on it at b0bd948 and at 5ea9a22 (beside a flow run), and
+  the test command now runs the check with one job, which leaves the proof a few seconds on a quiet machine. A pending row cannot hold it, since the
   check then fails on every run in which the proof ends. Survivors 9, 12, 17, 18, 95 and 102 have no
   stimulus within the specification that shows them (`tb/README.rst`, section 8); a test that catches one
   of them would put the check above its bar whatever happens to mutant 7.
@@ -120,7 +122,8 @@ The test command is `make ci`. It runs the sign-off command on the lock, the des
 and mutants; the flow from synthesis through global placement with its strict checks; `signoff run
 --early` on the placed database; and the project's own checks (reference model, floorplan and scan
 targets, scan shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run`
-installs what CI needs and calls it.
+installs what CI needs and calls it. The mutants check runs with one job and needs a machine without
+other heavy work (see above); the function step then takes about half an hour.
 
 | Command | What it does |
 |---|---|
