@@ -123,7 +123,9 @@ and mutants; the flow from synthesis through global placement with its strict ch
 --early` on the placed database; and the project's own checks (reference model, floorplan and scan
 targets, scan shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run`
 installs what CI needs and calls it. The mutants check runs with one job and needs a machine without
-other heavy work (see above); the function step then takes about half an hour.
+other heavy work (see above); the function step then takes about half an hour. `.ci/run` with an empty
+`HOME` at aff8b21 passed all 18 steps in 52 min beside a flow run's ECO stage (function step 1,602 s,
+mutant 7's proof 12.6 s, 26 of 30).
 
 | Command | What it does |
 |---|---|
