@@ -44,4 +44,5 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 23  make signoff, FAIL        +0.103   0        +0.055    0        0 router   1,425,012     bc114e3
 24  from empty, release PASS  +0.110   0        +0.051    0        0          1,425,122     d4855fc
 25  ECO on, make signoff PASS +0.110   0        +0.051    0        0          1,425,122     d4855fc
+26  from empty, FAIL mutants  +0.110   0        +0.051    0        0          1,425,122     ae2a007
 === ========================= ======== ======== ========= ======== ========== ============= =======

@@ -20,8 +20,11 @@ d4855fc, built the same database: its eleven views, and the sha256 of its GDS an
 byte for byte. `signoff run --release` at the release commit 62c6df3 gave `SIGNOFF PASS` with 32 checks
 passed (the release bars, the planted integration-table fault and the 19 recorded figures included), on
 run 25's build folder and again on run 24's, with equal figures. Run 24's own `make signoff` had run its
-sign-off step at d4855fc, which still held run 23's views, and that step was stopped by hand. `runs/24_release.rst` records both runs. Figures below come from run 25
-unless another run is named.
+sign-off step at d4855fc, which still held run 23's views, and that step was stopped by hand. `runs/24_release.rst` records both runs. Run 26,
+`make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at ae2a007 (which changed
+only the test command), built the same GDS and views and passed 29 checks with 118 of 120 figures equal
+to run 25's, but failed the mutants check at 25 of 30, since sign-off's proof for mutant 7 was cut off
+(`runs/26_release.rst`). Figures below come from run 25 unless another run is named.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
 asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
@@ -33,7 +36,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
-| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, not repeatable (note below) |
+| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, missed in run 26; not repeatable (note below) |
 | Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.110 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
 | Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 21: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
@@ -58,7 +61,7 @@ The block is one flat level, so sign-off's timing is already flat, with the SRAM
 The mutants check is at its bar, and its verdict on this draw is not repeatable. Sign-off sets mutant 7
 aside by a proof limited to 22 s of processor time, and that proof's own time varied from 12.4 s to more
 than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
-in two runs of the check alone (26 of 30), and was cut off in run 23 and in a run of the test command at
+in two runs of the check alone (26 of 30), and was cut off in runs 23 and 26 and in a run of the test command at
 b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The proof slows with the jobs
 beside it (16.9 s with eight, 14.0 s with two, on a quiet machine) and with other work on the machine: beside
 a flow run's routing it was cut off at 17.6 s with two jobs in `make ci` at 5ea9a22, and ended at 18.4 s
@@ -91,9 +94,10 @@ run can still fail on it with nothing changed.
   against the rule's 6 um), where it found no marker; in deep and flat mode it ran 8,730 s and 4,522 s
   without ending. The planted case `make check-drc-tiled-planted` shows both modes flag the same ties.
   Sign-off still leaves the extra rules out.
-- Run 24 (from an empty build folder) passed the release check at 62c6df3, but its own `make signoff`
-  ran the sign-off step at d4855fc and was stopped there, so its own checks after sign-off did not run;
-  its GDS, SPEF and netlists equal run 25's, whose own checks all passed.
+- No `make signoff` from an empty build folder has passed at one commit: run 26 at ae2a007 failed only the
+  mutants check (mutant 7's proof cut off at 17.83 s with nothing else on the machine). Run 24 built the
+  same database from an empty folder at d4855fc, and run 25's sign-off and the release checks at 62c6df3
+  passed on it.
 - Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
   mutant 7 ends (see above); `make ci` failed on it at b0bd948 and at 5ea9a22 (beside a flow run), and
   the test command now runs the check with one job, which leaves the proof a few seconds on a quiet machine. A pending row cannot hold it, since the
