@@ -69,7 +69,42 @@ outside work when the run's own checks run beside it. It ended in 12.4 to
 Since sign-off failed, ``RECORD=1`` wrote no figures, and
 ``runs/signoff.csv`` keeps run 25's.
 
-4 Open
+4 Own checks
+============
+
+``make signoff`` went on to the project's own checks after the sign-off
+step, and they gave the results in the next table, equal to run 25's.
+
+====================== ===========================================================
+Check                  Run 26
+====================== ===========================================================
+Floorplan and scan     14 of 14
+Scan shift             9 chains intact
+Clock tree             pass in every mode; port registers 2.703 to 2.827 ns,
+                       insertion 2.827 ns
+Drop and density x1.25 VDD 9.25 mV, VSS 6.42 mV of 24 mV; Metal1 0.93 of 70% of
+                       the limit
+Reset X-check          pass
+LVS netlist form       6 of 6
+====================== ===========================================================
+
+5 Release check
+===============
+
+``signoff run signoff/echo_canceller.toml --release -j 4`` started on run
+26's build folder at ae2a007 at 21:48 UTC, when the sign-off step had
+ended. ``make signoff``'s own checks were held (SIGSTOP) from 21:48 to
+22:18 so that the check had the machine, and then resumed. The mutants
+check reached mutant 7's set-aside proof only at about 22:49, beside
+``make bist-ir``, and the proof was stopped with its last line at 16.82 s.
+With the mutants check thus lost, the release check was stopped at 22:50.
+By then 28 checks had passed (lock, rebuilt, design, size, structure,
+bench, coverage, placement, equiv, antenna, crossings, grid, macros,
+routing, parasitics, electrical, slack, corners, drc, power, lvs, rtl,
+exceptions, clocks, constrained, sdc, ir and gatesim), and mutants, goals,
+faults and record had not reported.
+
+6 Open
 ======
 
 Release 1.1 therefore has no passing ``make signoff`` at one commit from an

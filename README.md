@@ -95,7 +95,9 @@ run can still fail on it with nothing changed.
   without ending. The planted case `make check-drc-tiled-planted` shows both modes flag the same ties.
   Sign-off still leaves the extra rules out.
 - No `make signoff` from an empty build folder has passed at one commit: run 26 at ae2a007 failed only the
-  mutants check (mutant 7's proof cut off at 17.83 s with nothing else on the machine). Run 24 built the
+  mutants check (mutant 7's proof cut off at 17.83 s with nothing else on the machine), and its release
+  check at ae2a007 lost the same proof at 16.82 s beside the BIST power step and was stopped with 28 checks
+  passed. Its own checks after sign-off all passed. Run 24 built the
   same database from an empty folder at d4855fc, and run 25's sign-off and the release checks at 62c6df3
   passed on it.
 - Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
