@@ -86,7 +86,11 @@ Drop and density x1.25 VDD 9.25 mV, VSS 6.42 mV of 24 mV; Metal1 0.93 of 70% of
                        the limit
 Reset X-check          pass
 LVS netlist form       6 of 6
+BIST case              74.8 mW; at 1.25 times VDD 5.99 mV, VSS 4.27 mV, Metal1 0.64
 ====================== ===========================================================
+
+``make signoff`` ended at 22:58 UTC with status 1, from the sign-off step's
+failure alone.
 
 5 Release check
 ===============
