@@ -269,6 +269,16 @@ check-handoff-sdc-bad:
 checks: check-model check-floorplan check-scan-shift check-clock-tree check-ir-scaled reset-xcheck check-lvs-netlists
 
 # ------------------------------------------------------------------------------
+# Sign-off's mutants check alone, with one job (its verdict depends on the
+# speed of the machine; see the README's open items)
+# ------------------------------------------------------------------------------
+
+.PHONY: check-mutants
+check-mutants:
+	signoff run signoff/echo_canceller.toml -j 1 --only lock,design,mutants \
+	  --out build/signoff/echo_canceller.mutants
+
+# ------------------------------------------------------------------------------
 # The test command of the README
 # ------------------------------------------------------------------------------
 

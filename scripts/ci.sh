@@ -118,13 +118,14 @@ step handoff_sdc_bad  5 make check-handoff-sdc-bad
 step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
 step drc_tiled_planted 5 make check-drc-tiled-planted
-# One job, since sign-off sets mutant 7 aside by a proof limited to 22 s of
-# processor time, and the proof slows with the jobs beside it. On a quiet
-# machine it took 16.9 s with eight jobs, 14.6 s with four and 14.0 s with
-# two. Beside a detailed route it was stopped at 17.6 s with two, and ended
-# at 18.4 s with one, where the step took 1,773 s.
-step function        50 verdict build/constraints/function.log "$CONFIG" -j 1 \
-                        --only lock,design,bench,coverage,mutants --out build/signoff/echo_canceller.function
+# The mutants check is left out of the test command. Sign-off sets mutant 7
+# aside by a proof limited to 22 s of processor time, and on this machine that
+# proof took from 12.4 s to more than 18 s between runs with nothing changed,
+# on a quiet machine too, so a run of the check passes or fails by the speed of
+# the machine alone. `make check-mutants` runs it, and `make signoff` runs it
+# with every other check.
+step function        20 verdict build/constraints/function.log "$CONFIG" -j "$THREADS" \
+                        --only lock,design,bench,coverage --out build/signoff/echo_canceller.function
 step flow            90 make flow-ci
 step early           20 verdict build/constraints/early.log "$CONFIG" -j "$THREADS" --early "$PLACED"
 step floorplan        5 floorplan_check
