@@ -7,7 +7,7 @@ Implementation Runs
 =====================
 
 Every run that decided something is listed in the next table, failed ones
-too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 25 give sign-off's figures (slow corner, func mode,
+too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 27 give sign-off's figures (slow corner, func mode,
 with sign-off's extraction), and run 11 sign-off's setup figures with the
 flow's hold; the others give the flow's own. Timing is at the slow corner
 (slow_1p08V_125C) with 5% OCV and 0.22 ns setup uncertainty, in the func mode unless a mode is named, and uses ideal
@@ -15,7 +15,8 @@ clocks before the clock tree. Hold is the worst of both corners. Area is the
 standard-cell area without fill. In the commit column, the RTL is that of
 25c3d46 throughout runs 02 to 10, and that of 04287a5 (the sequencer fix)
 from run 11 on; the commit named is that of the flow stages from run 07 on,
-and of the RTL before. Each run has a record of its own.
+and of the RTL before; run 27's sign-off ran at 0b7193d on run 26's stages.
+Each run has a record of its own.
 
 === ========================= ======== ======== ========= ======== ========== ============= =======
 Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2)    Commit
@@ -45,4 +46,5 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 24  from empty, release PASS  +0.110   0        +0.051    0        0          1,425,122     d4855fc
 25  ECO on, make signoff PASS +0.110   0        +0.051    0        0          1,425,122     d4855fc
 26  from empty, FAIL mutants  +0.110   0        +0.051    0        0          1,425,122     ae2a007
+27  run 26's build, FAIL mut. +0.110   0        +0.051    0        0          1,425,122     ae2a007
 === ========================= ======== ======== ========= ======== ========== ============= =======

@@ -24,7 +24,11 @@ sign-off step at d4855fc, which still held run 23's views, and that step was sto
 `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at ae2a007 (which changed
 only the test command), built the same GDS and views and passed 29 checks with 118 of 120 figures equal
 to run 25's, but failed the mutants check at 25 of 30, since sign-off's proof for mutant 7 was cut off
-(`runs/26_release.rst`). Figures below come from run 25 unless another run is named.
+(`runs/26_release.rst`). Run 27, `make signoff THREADS=8 SIGNOFF_THREADS=4` at 0b7193d on run 26's build
+folder (every flow stage unchanged), failed the same way: 30 checks passed, mutants 25 of 30 with mutant 7's
+proof cut off at 16.79 s, and every own check passed; its release check at 0b7193d passed 31 checks and
+failed mutants the same way, at 15.90 s (`runs/27_signoff.rst`). Figures below come from run 25
+unless another run is named.
 
 The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
 asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
@@ -36,7 +40,7 @@ asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
-| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, missed in run 26; not repeatable (note below) |
+| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, missed in runs 26 and 27; not repeatable (note below) |
 | Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.110 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
 | Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 21: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
@@ -61,7 +65,7 @@ The block is one flat level, so sign-off's timing is already flat, with the SRAM
 The mutants check is at its bar, and its verdict on this draw is not repeatable. Sign-off sets mutant 7
 aside by a proof limited to 22 s of processor time, and that proof's own time varied from 12.4 s to more
 than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
-in two runs of the check alone (26 of 30), and was cut off in runs 23 and 26 and in a run of the test command at
+in two runs of the check alone (26 of 30), and was cut off in runs 23, 26 and 27, in run 27's release check, and in a run of the test command at
 b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The proof slows with the jobs
 beside it (16.9 s with eight, 14.0 s with two, on a quiet machine) and with other work on the machine: beside
 a flow run's routing it was cut off at 17.6 s with two jobs in `make ci` at 5ea9a22, and ended at 18.4 s
@@ -99,12 +103,14 @@ run can still fail on it with nothing changed.
 - No `make signoff` from an empty build folder has passed at one commit: run 26 at ae2a007 failed only the
   mutants check (mutant 7's proof cut off at 17.83 s with nothing else on the machine), and its release
   check at ae2a007 lost the same proof at 16.82 s beside the BIST power step and was stopped with 28 checks
-  passed. Its own checks after sign-off all passed. Run 24 built the
+  passed. Its own checks after sign-off all passed. Run 27's sign-off at 0b7193d on run 26's build lost the
+  proof at 16.79 s beside its own checks, and the release check at 0b7193d at 15.90 s. A new run from empty takes about seven hours here (5 h 11 min of
+  flow in run 26), and its verdict would still turn on mutant 7's proof. Run 24 built the
   same database from an empty folder at d4855fc, and run 25's sign-off and the release checks at 62c6df3
   passed on it.
 - Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
-  mutant 7 ends (see above). The test command at 1be9218, run by CI on a clean checkout with nothing else
-  on the machine, failed its function step, which then ran this check with one job; the step's log was
+  mutant 7 ends (see above). The test command at 1be9218, run by CI on a clean checkout, failed its
+  function step, which then ran this check with one job; the step's log was
   not kept. The test command now leaves the check out, so that its verdict does not depend on the
   machine's speed; `make check-mutants` and `make signoff` run it. A pending row cannot hold it, since the
   check then fails on every run in which the proof ends. Survivors 9, 12, 17, 18, 95 and 102 have no
@@ -132,7 +138,8 @@ The test command is `make ci`. It runs the sign-off command on the lock, the des
 coverage; the flow from synthesis through global placement with its strict checks; `signoff run --early`
 on the placed database; and the project's own checks (reference model, floorplan and scan targets, scan
 shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run` installs what CI needs
-and calls it. The test command leaves out sign-off's mutants check, whose verdict on this draw turns on the
+and calls it; at 0b7193d, on a clean checkout with an empty `HOME` and beside run 27, it passed 18 of 18
+steps in 27 min (`runs/27_signoff.rst`). The test command leaves out sign-off's mutants check, whose verdict on this draw turns on the
 speed of the machine (open items); `make check-mutants` runs it alone with one job, and `make signoff`
 runs it with every other check.
 
