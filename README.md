@@ -70,7 +70,8 @@ b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The pro
 beside it (16.9 s with eight, 14.0 s with two, on a quiet machine) and with other work on the machine: beside
 a flow run's routing it was cut off at 17.6 s with two jobs in `make ci` at 5ea9a22, and ended at 18.4 s
 with one. With one job it took 12.6 s beside a flow run's ECO stage (the test command at aff8b21) and
-15.9 s on a quiet machine (the check alone at 1be9218, 25 December 2026). CI's run of the test command at
+15.9 s on a quiet machine (the check alone at 1be9218, 25 December 2026), and `make check-mutants` at
+0851f4f, alone on the machine with one job, lost it at 17.6 s three hours later. CI's run of the test command at
 1be9218 failed its function step, which ran this check with one job; that step's log was not kept. The
 test command therefore leaves the check out. No port shows mutant 7 (`tb/README.rst`, section 8), so no test can catch it; a
 run can still fail on it with nothing changed.
