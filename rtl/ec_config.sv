@@ -204,7 +204,7 @@ module ec_config
   logic [1:0] new_lane;
 
   assign outstanding = queue_count + {2'd0, taken_last};
-  assign discard     = request & (outstanding >= 3'd4) & ~restart;
+  assign discard     = request & (outstanding >= 3'd4);
   assign queue_tail  = 2'(queue_head + queue_count);
 
   // The index selects the kind of answer and the bank address

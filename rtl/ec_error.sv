@@ -342,7 +342,7 @@ module ec_error
   end
 
   // A slot expects two additions after its clear: the sweep and the newest terms.
-  assign late_valid   = rx_valid & (slot_pending[read_slot] != 2'd0) & ~restart;
+  assign late_valid   = rx_valid & (slot_pending[read_slot] != 2'd0);
   assign late_channel = rx_channel;
 
   // Error and saturation

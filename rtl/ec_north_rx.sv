@@ -7,7 +7,6 @@ module ec_north_rx
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       pin_rst_n,
   input  logic                       bist_active,
   // North and west ports
   input  logic                       ref_valid,
@@ -59,28 +58,27 @@ module ec_north_rx
   // Ready and restart
   // ==========================================================================
 
-  // The ready register sits behind its own synchronizer on the pin reset, so
-  // that it rises on the same edge as the synchronized core reset is released.
-  logic ready_next;
+  // ref_ready is a core register, reset by the synchronized core reset as
+  // the pin registers are, so that it cannot be high while they are in
+  // reset: it rises on the first edge after the release. It falls, and
+  // restart rises, on the second edge after bist_active rises, and both
+  // return on the second edge after it falls.
   logic bist_seen;
 
-  assign ready_next = ~bist_active;
-
-  ec_sync u_ready_sync (
-    .clk   (clk),
-    .rst_n (pin_rst_n),
-    .d     (ready_next),
-    .q     (ref_ready)
-  );
-
-  // Transfers accepted while ref_ready falls are paired before the restart.
+  // restart rises on the edge that drives ref_ready low, so a transfer
+  // accepted on that edge reaches the units while restart is high. No status
+  // event and no pairing is gated by restart: that transfer sets its status
+  // bits as one accepted an edge earlier would, and restart discards its
+  // pairing and sweep with the rest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_seen <= 1'b0;
       restart   <= 1'b0;
+      ref_ready <= 1'b0;
     end else begin
       bist_seen <= bist_active;
       restart   <= bist_seen;
+      ref_ready <= ~bist_seen;
     end
   end
 
@@ -189,7 +187,7 @@ module ec_north_rx
   // so each term compares it last.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      pair_select[c] = rx_accept & (rx_target == 2'(c)) & ~restart
+      pair_select[c] = rx_accept & (rx_target == 2'(c))
                      & ((count[c] != 2'd0) | (push & (ref_target == 2'(c))));
     end
   end
@@ -198,7 +196,7 @@ module ec_north_rx
   assign pair_channel = rx_target;
   assign pair_entry   = synchronized[rx_target] ? head : newest;
 
-  assign underrun_valid   = rx_accept & synchronized[rx_target] & (available == 2'd0) & ~restart;
+  assign underrun_valid   = rx_accept & synchronized[rx_target] & (available == 2'd0);
   assign underrun_channel = rx_target;
 
   // Queue of each channel

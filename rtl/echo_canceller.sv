@@ -135,7 +135,6 @@ module echo_canceller
   ec_north_rx u_north_rx (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .pin_rst_n           (rst_n),
     .bist_active         (bist_active),
     .ref_valid           (ref_valid),
     .ref_ready           (ref_ready),

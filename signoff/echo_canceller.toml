@@ -112,7 +112,7 @@ reason = "test_mode bypasses the reset synchronizer, and the tester changes rst_
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+reason = "asynchronous assertion, release through the two-flop reset synchronizer u_reset_sync, the only registers that rst_n reaches; ref_ready and every other clk register are reset by its output"
 
 [[crossing]]
 scheme = "other"
