@@ -48,10 +48,11 @@ A word on the north port is accepted on a rising edge at which ``ref_valid``
 and ``ref_ready`` are both high. A receive sample is accepted on a rising edge
 at which ``rx_valid`` and ``ref_ready`` are both high; ``rx_valid`` on an edge
 with ``ref_ready`` low is ignored and gives no output. ``ref_ready`` is low
-while ``rst_n`` is asserted, until the second rising edge of ``clk`` after its
-release, and during BIST. It is high at all other times, so references and
-receive samples are never stalled by traffic. After ``rst_n`` rises, the first
-transfer can therefore take place on the third rising edge.
+while ``rst_n`` is asserted and during BIST, and it rises on the third rising
+edge of ``clk`` after the release of ``rst_n``, one edge after the core leaves
+reset (specification, section 6). It is high at all other times, so references
+and receive samples are never stalled by traffic. After ``rst_n`` rises, the
+first transfer can therefore take place on the fourth rising edge.
 
 A cancelled sample is output for every accepted receive sample. It is seen
 with ``out_valid`` high and ``out_tag`` low on the fourth rising edge after the
@@ -79,30 +80,30 @@ Code   Name         Fields
 4      READ_STATUS  none
 ====== ============ =========================================================
 
-SET_LINEAR and SET_RESIDUAL write the configuration register of the word's
-channel. The register is copied into the reference queue with every
-reference of that channel, so a setting applies from the next reference of
-the channel on the north stream (specification, section 3.3). READ and
-READ_STATUS are requests (section 4).
+Bits that no field uses are ignored. SET_LINEAR and SET_RESIDUAL write the
+configuration register of the word's channel. The register is copied into the
+reference queue with every reference of that channel, so a setting applies
+from the next reference of the channel on the north stream (specification,
+section 3.3). READ and READ_STATUS are requests (section 4).
 
 4 Read-back answers
 ===================
 
-Each request gives exactly one answer, with ``out_tag`` high and the request's
-channel. Answers leave in request order. The answer to READ carries the I and
-Q parts of the tap or coefficient, with the value defined in the
-specification, section 3.4. The answer to READ_STATUS carries the status bits
-of the specification, section 3.5, in ``out_i[4:0]``, with the other bits of
-``out_i`` and all of ``out_q`` zero.
+Each request gives exactly one answer, with ``out_tag`` high and the
+request's channel, unless it is discarded (below) or cleared by ``rst_n`` or a
+BIST start (section 7). Answers leave in request order. The answer to READ
+carries the I and Q parts of the tap or coefficient, with the value defined in
+the specification, section 3.4. The answer to READ_STATUS carries the status
+bits of the specification, section 3.5, in ``out_i[4:0]``, with the other bits
+of ``out_i`` and all of ``out_q`` zero.
 
 Up to four requests are outstanding. A request is outstanding from the edge
 that accepts it until after the edge that loads its answer into the output
 register, so a request accepted on that edge still counts the answer. A
 request accepted while four are outstanding is discarded. It has no effect
 other than setting ``readback_overflow``, so a discarded READ_STATUS clears
-nothing. While the
-rules of section 6 are kept, every answer leaves within 2,048 cycles of its
-request.
+nothing. While the rules of section 6 are kept, every answer is loaded into the
+output register within 2,048 cycles of the edge that accepted its request.
 
 5 TAP registers
 ===============
@@ -143,11 +144,18 @@ Bits   Capture      Update
 ====== ============ ======================================================
 
 Bank fail bits are 6 to 9 for tap banks 0 to 3, 10 to 13 for history banks 0
-to 3, 14 for the coefficient bank and 15 for the basis bank. ``done`` rises when
-a run ends and stays high until the next start, which clears ``done``,
-``aborted`` and the fail bits. A run ended by a ``clk`` reset
-reports ``done`` and ``aborted`` high and is not started again. A ``trst_n``
-reset clears the register and aborts a run.
+to 3, 14 for the coefficient bank and 15 for the basis bank. ``done`` rises
+when a run ends and stays high until the next start, which clears ``done``,
+``aborted`` and the fail bits. ``busy`` clears and ``done`` rises within ten
+``tck`` cycles after ``ref_ready`` rises at the end of a run, and a start made
+while ``busy`` reads 1 is ignored. A run ended by a ``clk`` reset reports
+``done`` and ``aborted`` high and is not started again. A start made while
+``rst_n`` is asserted is not run, and reads as ``done`` and ``aborted`` after
+the release. Such a run reads ``busy`` until its end has crossed to ``tck``, at
+most ten ``tck`` and 20 ``clk`` cycles after the release of ``rst_n``. While
+the end of any run crosses, ``aborted`` and the fail bits can show with
+``busy``. A ``trst_n`` reset aborts a run and clears the register, which stays
+clear when that run ends.
 
 6 Rules and their violations
 ============================
@@ -161,11 +169,13 @@ Rule Contract                                         Outcome of a violation
 R1   ``x[m]`` is accepted no later than the edge      An underrun: the sample is cancelled with the
      that accepts ``d[m]``                            current estimate, nothing is committed, and
                                                       ``ref_underrun`` is set
-R2   Two receive samples of one channel are at        Outputs and taps of that channel are undefined
-     least 256 cycles apart                           until its next reset or BIST, and
-                                                      ``estimate_late`` is set when an incomplete
-                                                      estimate is used. Other channels are not
-                                                      affected and no port stalls
+R2   Two receive samples of one channel accepted      The values of that channel's cancelled samples
+     since its last reset or BIST are at least 256    and READ answers are undefined until its next
+     cycles apart                                     reset or BIST, but each still leaves as in
+                                                      sections 2 and 4. ``estimate_late`` is set on
+                                                      the edge that accepts a sample whose estimate
+                                                      is incomplete. Other channels are not affected
+                                                      and no port stalls
 R3   At most two references of a channel are          The oldest queued reference is overwritten and
      queued after an edge                             ``ref_overflow`` is set
 ==== ================================================ ================================================
@@ -190,8 +200,9 @@ in one cycle
 Configuration word and references  North stream order: a setting applies from the next
 of its channel                     reference of the channel, queued references keep theirs
 Two READ requests                  Answers in request order, whatever their channels
-READ_STATUS and a status event on  The event is set after the capture, so it shows in the
-one edge                           next status answer
+READ_STATUS and a status event on  The event, or the synchronization of the channel by a
+one edge                           receive sample on that edge, is set after the capture,
+                                   so it shows in the next status answer
 Receive samples of channels 0 to 3 All are served, outputs leave in the same order
 on consecutive edges
 ``rst_n`` in traffic               Queues, estimates, requests, answers and status are
@@ -200,9 +211,13 @@ on consecutive edges
 ``trst_n`` in traffic              The TAP resets and a BIST run is aborted. Functional
                                    traffic goes on unless a BIST run was aborted, in which
                                    case it restarts as after BIST
-BIST start in traffic              ``ref_ready`` falls. Receive samples accepted before
-                                   it fell still give their cancelled samples, but their
-                                   sweeps, outstanding requests and queued references are
-                                   discarded, and the channels restart unsynchronized when
-                                   the run ends. Configuration and status are kept
+BIST start in traffic              ``ref_ready`` falls. A transfer accepted on the edge
+                                   that drives ``ref_ready`` low has every status effect
+                                   that one accepted an edge earlier has. Receive samples
+                                   accepted up to that edge still give their cancelled
+                                   samples, but their sweeps, the outstanding requests and
+                                   the queued references are discarded, and the channels
+                                   restart unsynchronized when the run ends. The last
+                                   answer can be output on the edge that drives
+                                   ``ref_ready`` low. Configuration and status are kept
 ================================== ========================================================

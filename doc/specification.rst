@@ -149,7 +149,8 @@ are sampled on the same edge, the reference enters first, so ``x[m]`` may
 arrive on the edge that samples ``d[m]``. A reference that would leave more
 than two entries after that edge overwrites the oldest entry and sets the
 channel's ``ref_overflow`` status bit. The north port never stalls a
-reference, and ``ref_ready`` is low only during reset and BIST.
+reference, and ``ref_ready`` is low only in reset, including the first three
+edges after the release (section 6), and during BIST.
 
 3.2 Synchronization
 -------------------
@@ -326,15 +327,22 @@ corner, so every DOUT bit goes straight into a register placed at its pin.
 
 The block has two clocks, ``clk`` and ``tck``, which are asynchronous to each
 other. ``rst_n`` resets the ``clk`` domain with asynchronous assertion and
-release through a two-flop reset synchronizer. ``trst_n`` resets the TAP
-asynchronously.
+release through one two-flop reset synchronizer. Outside test mode ``rst_n``
+reaches only the synchronizer's two flops, and every other ``clk`` register,
+``ref_ready`` among them, is reset by the synchronizer's output. ``trst_n``
+resets the TAP asynchronously.
 
 A ``clk`` reset alone leaves the TAP state as it is. A running BIST ends and
 its request is reported as aborted, without a restart. A ``trst_n`` reset alone
 aborts a running BIST and leaves the functional state as it is, apart from the
 restart after BIST (section 3.2). While ``rst_n`` is asserted, and until the
-synchronized release, ``ref_ready`` and ``out_valid`` are low and ``rx_valid``
-is ignored.
+synchronized release, ``out_valid`` is low. Outside test mode, the first
+rising edge of ``clk`` after the release of ``rst_n`` sets the synchronizer's
+first stage, the second releases the core reset, and the third sets
+``ref_ready``. ``ref_valid`` and ``rx_valid`` are ignored while ``rst_n`` is
+asserted and on these three edges, so no transfer is accepted while the port
+registers are in reset, and the first transfer can take place on the fourth
+rising edge.
 
 The four modes are defined in the next table.
 
@@ -380,9 +388,9 @@ makes ten accesses a word on each port, 5,120 accesses in all.
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. It has
 no boundary-scan register, so EXTEST and SAMPLE/PRELOAD select BYPASS. The
-instructions and data registers are listed in doc/interface.rst. The start
-request and the status cross between ``tck`` and ``clk`` by a synchronized
-four-phase request and acknowledge.
+instructions and data registers are listed in the interface, section 5. The
+start request and the status cross between ``tck`` and ``clk`` by a
+synchronized four-phase request and acknowledge.
 
 8 Timing budgets
 ================
