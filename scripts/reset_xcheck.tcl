@@ -415,5 +415,47 @@ if {$fault} {
 if {$unknown > 0} {
   stop "$unknown signals unknown after reset"
 }
+
+# ============================================================================
+# Late release at the core reset synchronizer
+# ============================================================================
+
+# A copy of the netlist in which the release of rst_n reaches the two flops
+# of u_reset_sync 1.1 ns after every other flop. The bench releases rst_n
+# 1.0 ns before a rising edge of clk, so that only those two flops see it
+# one edge late.
+set release_delay_ns 1.1
+set text [read_text $elaborated]
+set pattern {(always @\(posedge clk, negedge )rst_n(\)\s*if \(!)rst_n(\) \\u_reset_sync\.)}
+set flops [regsub -all $pattern $text {\1\\u_reset_sync.rst_n_late \2\\u_reset_sync.rst_n_late \3} text]
+if {$flops != 2} {
+  stop "expected the two flops of u_reset_sync on rst_n, found $flops"
+}
+set declaration "wire \\u_reset_sync.rst_n_late ;\n  assign #$release_delay_ns \\u_reset_sync.rst_n_late  = rst_n;"
+if {[regsub {\n  input rst_n;\n} $text "\n  input rst_n;\n  $declaration\n" text] != 1} {
+  stop "no input rst_n in the netlist"
+}
+set late_netlist [file join $out_dir echo_canceller_late_release.v]
+write_text $late_netlist "`timescale 1ns/1ps\n$text"
+set late_sources [lmap source [concat [list $late_netlist] [lrange $sources 1 end]] {file normalize $source}]
+
+if {[run [file join $out_dir late_compile.log] iverilog -g2012 -DRESET_XCHECK_LATE \
+      -s reset_xcheck_tb -o [file join $out_dir late.vvp] {*}$late_sources]} {
+  stop "late-release compile failed, see $out_dir/late_compile.log"
+}
+cd $out_dir
+set failed [run late_run.log timeout 600 vvp -n late.vvp]
+cd $here
+set late_log [read_text [file join $out_dir late_run.log]]
+foreach line [split $late_log \n] {
+  if {[string match "late release*" $line] || [string match "LATE RELEASE ERROR*" $line]} {
+    puts $line
+    append report "$line\n"
+  }
+}
+write_text [file join $out_dir report.txt] $report
+if {$failed || ![string match "*LATE RELEASE PASS*" $late_log]} {
+  stop "late release at u_reset_sync, see $out_dir/late_run.log"
+}
 puts "RESET XCHECK PASS"
 exit 0

@@ -24,6 +24,12 @@ module echo_canceller_tb;
   localparam int BIST_MAX_CYCLES  = 5376;
   localparam int BIST_JUNK_CYCLES = 4000;
 
+  // tck phase, and the least distance between a tck edge that takes a BIST
+  // start and any clk edge, so that its crossing has one outcome
+  localparam real TCK_OFFSET_NS  = 3.1;
+  localparam real TCK_HALF_NS    = 25.0;
+  localparam real EDGE_MARGIN_NS = 0.5;
+
   // Timeline operations
   localparam logic [3:0] OP_CYCLE        = 4'd1;
   localparam logic [3:0] OP_IDLE         = 4'd2;
@@ -36,6 +42,7 @@ module echo_canceller_tb;
   localparam logic [3:0] OP_REPEAT       = 4'd9;
   localparam logic [3:0] OP_HEADER       = 4'd10;
   localparam logic [3:0] OP_BIST_START   = 4'd11;
+  localparam logic [3:0] OP_BIST_ALIGN   = 4'd12;
   localparam logic [3:0] OP_END          = 4'd15;
 
   // TAP operations
@@ -160,6 +167,7 @@ module echo_canceller_tb;
   logic [1:0] ready_mode;
   logic       answer_flag;
   logic       optional_flag;
+  logic       last_ready_flag;
   logic [31:0] junk;
   logic        junk_enable;
 
@@ -204,6 +212,20 @@ module echo_canceller_tb;
   int   bist_low;
   logic bist_update_seen;
 
+  // BIST start timing: the clk edge after the tck edge that takes a start,
+  // the lag from there to the last edge with ref_ready high, and the edges
+  // planned for a start timed by the bench
+  real  clk_rise_ns;
+  real  clk_period_ns;
+  int   ready_high_last;
+  int   bist_take_edge;
+  logic bist_take_clear;
+  int   bist_lag;
+  logic bist_lag_known;
+  logic bist_aligned;
+  int   bist_planned_take;
+  int   bist_planned_edge;
+
   // TAP
   int   tap_head;
   int   tap_tail;
@@ -231,6 +253,19 @@ module echo_canceller_tb;
                      $signed(value_i), $signed(value_q));
   endfunction
 
+  function automatic string transfer_text(input logic north_valid, input logic north_type,
+                                           input logic [1:0] north_channel,
+                                           input logic west_valid, input logic [1:0] west_channel);
+    string text;
+    text = "";
+    if (north_valid === 1'b1)
+      text = $sformatf("%s of channel %0d", north_type === 1'b1 ? "configuration word" : "reference",
+                       north_channel);
+    if (north_valid === 1'b1 && west_valid === 1'b1) text = {text, " and "};
+    if (west_valid === 1'b1) text = {text, $sformatf("receive sample of channel %0d", west_channel)};
+    return text;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -244,8 +279,8 @@ module echo_canceller_tb;
 
   initial begin
     tck = 1'b0;
-    #3.1;
-    forever #25.0 tck = ~tck;
+    #(TCK_OFFSET_NS);
+    forever #(TCK_HALF_NS) tck = ~tck;
   end
 
   // --------------------------------------------------------------------------
@@ -330,9 +365,10 @@ module echo_canceller_tb;
   task automatic set_idle(input logic [1:0] mode);
     idle_north();
     idle_west();
-    answer_flag   = 1'b0;
-    optional_flag = 1'b0;
-    ready_mode    = mode;
+    answer_flag     = 1'b0;
+    optional_flag   = 1'b0;
+    last_ready_flag = 1'b0;
+    ready_mode      = mode;
   endtask
 
   task automatic drive_idle(input logic [1:0] mode);
@@ -352,9 +388,10 @@ module echo_canceller_tb;
     rx_channel  = 2'(count >> 2);
     rx_i        = 14'(count * 101);
     rx_q        = 14'(count * 7);
-    answer_flag   = 1'b0;
-    optional_flag = 1'b0;
-    ready_mode    = READY_BIST;
+    answer_flag     = 1'b0;
+    optional_flag   = 1'b0;
+    last_ready_flag = 1'b0;
+    ready_mode      = READY_BIST;
   endtask
 
   task automatic tap_enqueue(input logic [95:0] command);
@@ -368,6 +405,70 @@ module echo_canceller_tb;
   function automatic logic tap_idle_now();
     return (tap_head == tap_tail) && !tap_busy;
   endfunction
+
+  // Update-DR of a parked start, timed so that the edge `lead` cycles after
+  // this command on the timeline is the last one with ref_ready high. The
+  // start is taken on the rising edge of tck that leaves Update-DR, and the
+  // lag from there to the fall was measured at an earlier start of the run.
+  // The ports idle for up to a tck cycle first while the TAP waits in
+  // Pause-DR for the tck edge that fits.
+  task automatic align_bist_start(input int lead);
+    real  now_ns;
+    real  first_rise;
+    real  first_fall;
+    real  take_ns;
+    real  offset;
+    real  gap;
+    int   rises;
+    int   stall;
+    int   idles;
+    logic found;
+
+    while (!tap_idle_now()) drive_idle(READY_HIGH);
+    if (!bist_lag_known) begin
+      fail("BIST start to be timed before any start was measured");
+      return;
+    end
+
+    found = 1'b0;
+    rises = 0;
+    stall = 0;
+    idles = 0;
+    while (!found) begin
+      drive_idle(READY_HIGH);
+      now_ns = $realtime;
+      first_rise = clk_rise_ns + clk_period_ns;
+      first_fall = TCK_OFFSET_NS + 2.0 * TCK_HALF_NS
+                   * real'($rtoi((now_ns - TCK_OFFSET_NS) / (2.0 * TCK_HALF_NS)) + 1);
+      if (first_fall - now_ns < EDGE_MARGIN_NS
+          || now_ns - (first_fall - 2.0 * TCK_HALF_NS) < EDGE_MARGIN_NS) continue;
+      for (idles = 0; idles < 64; idles++) begin
+        take_ns = first_fall + 2.0 * TCK_HALF_NS * real'(idles) + 5.0 * TCK_HALF_NS;
+        offset = (take_ns - first_rise) / clk_period_ns;
+        rises = $rtoi(offset) + 1;
+        gap = (offset - real'($rtoi(offset))) * clk_period_ns;
+        stall = rises + bist_lag - 1 - lead;
+        if (gap > EDGE_MARGIN_NS && clk_period_ns - gap > EDGE_MARGIN_NS && stall >= 0) begin
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no tck edge found for a BIST start %0d cycles ahead", lead));
+        return;
+      end
+    end
+
+    // Cycle 0 is checked on the next rising edge of clk
+    bist_planned_take = edge_count + 1 + rises;
+    bist_planned_edge = bist_planned_take + bist_lag;
+    bist_aligned = 1'b1;
+    if (idles > 0) tap_enqueue({4'd0, 4'd0, 24'(TAP_IDLE) << 20, 32'(idles), 32'd0});
+    tap_enqueue({4'd0, 4'd0, 24'(TAP_UPDATE) << 20, 64'd0});
+    $display("INFO cycle %0d: BIST start timed for edge %0d, ref_ready to fall after edge %0d",
+             edge_count, bist_planned_take, bist_planned_edge);
+    for (int cycle = 0; cycle < stall; cycle++) drive_idle(READY_HIGH);
+  endtask
 
   initial begin : timeline
     logic [95:0] command;
@@ -391,6 +492,7 @@ module echo_canceller_tb;
     ready_mode  = READY_ANY;
     answer_flag = 1'b0;
     optional_flag = 1'b0;
+    last_ready_flag = 1'b0;
     junk        = 32'h1EC0_0001;
     repeat_active = 1'b0;
     repeat_done   = 1'b0;
@@ -422,6 +524,7 @@ module echo_canceller_tb;
           rx_i        = command[60:47];
           rx_q        = command[46:33];
           optional_flag = command[0];
+          last_ready_flag = command[1];
           if (!ref_valid) idle_north();
           if (!rx_valid) idle_west();
           checking    = 1'b1;
@@ -452,6 +555,8 @@ module echo_canceller_tb;
         // falls among the following commands
         OP_BIST_START: tap_enqueue({4'd0, 4'd0, 24'(TAP_UPDATE) << 20, 64'd0});
 
+        OP_BIST_ALIGN: align_bist_start(int'(command[31:0]));
+
         // The word is offered on every edge until the first answer of the
         // four outstanding is seen, and only the word on that edge is admitted
         OP_REPEAT: begin
@@ -477,9 +582,10 @@ module echo_canceller_tb;
             ref_channel   = command[85:84];
             ref_i         = command[83:74];
             ref_q         = command[73:64];
-            answer_flag   = 1'b0;
-            optional_flag = 1'b0;
-            ready_mode    = READY_HIGH;
+            answer_flag     = 1'b0;
+            optional_flag   = 1'b0;
+            last_ready_flag = 1'b0;
+            ready_mode      = READY_HIGH;
             count = count + 1;
           end
           repeat_active = 1'b0;
@@ -600,10 +706,22 @@ module echo_canceller_tb;
     bist_state = BIST_OFF;
     bist_wait = 0;
     bist_low = 0;
+    clk_rise_ns = 0.0;
+    clk_period_ns = 0.0;
+    ready_high_last = 0;
+    bist_take_edge = 0;
+    bist_take_clear = 1'b0;
+    bist_lag = 0;
+    bist_lag_known = 1'b0;
+    bist_aligned = 1'b0;
+    bist_planned_take = 0;
+    bist_planned_edge = 0;
   end
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
+    clk_period_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
     if (checking && !finished) check_edge(edge_count);
   end
 
@@ -615,6 +733,7 @@ module echo_canceller_tb;
     logic [31:0] actual;
 
     ready = ref_ready;
+    if (ready === 1'b1) ready_high_last = now;
 
     // ref_ready against the expectation
     if (ready_mode != READY_BIST) bist_state = BIST_OFF;
@@ -665,6 +784,16 @@ module echo_canceller_tb;
     if (ready === 1'b1 && ref_valid === 1'b1 && answer_flag === 1'b1) begin
       request_edge[request_tail % REQUEST_DEPTH] = now;
       request_tail = request_tail + 1;
+    end
+
+    // A transfer meant for the last edge with ref_ready high before a timed start
+    if (last_ready_flag === 1'b1) begin
+      if (ready !== 1'b1 || !bist_aligned || now != bist_planned_edge)
+        fail($sformatf("transfer meant for the last ready edge before BIST made on edge %0d with ref_ready %b, planned edge %0d",
+                       now, ready, bist_planned_edge));
+      else
+        $display("INFO cycle %0d: %s accepted on the last edge with ref_ready high before BIST",
+                 now, transfer_text(ref_valid, ref_type, ref_channel, rx_valid, rx_channel));
     end
 
     // At the full rate the engine sweeps without a gap until one sample period
@@ -753,6 +882,38 @@ module echo_canceller_tb;
     end
   endtask
 
+  // The rising edge of tck that leaves Update-DR takes the start. A clk edge
+  // that comes with it would give the crossing two outcomes, so such a start
+  // is not used to measure the lag.
+  task automatic note_bist_take();
+    real gap;
+    gap = $realtime - clk_rise_ns;
+    bist_take_edge = edge_count + 1;
+    bist_take_clear = gap > EDGE_MARGIN_NS && clk_period_ns - gap > EDGE_MARGIN_NS;
+    if (bist_aligned && bist_take_edge != bist_planned_take)
+      fail($sformatf("BIST start taken before edge %0d, planned before edge %0d",
+                     bist_take_edge, bist_planned_take));
+  endtask
+
+  task automatic note_bist_fall(input int now);
+    int lag;
+    $display("INFO cycle %0d: ref_ready fell for BIST", now);
+    lag = ready_high_last - bist_take_edge;
+    if (bist_aligned) begin
+      if (ready_high_last != bist_planned_edge)
+        fail($sformatf("ref_ready last high on edge %0d before BIST, planned on edge %0d",
+                       ready_high_last, bist_planned_edge));
+      else
+        $display("INFO cycle %0d: last edge with ref_ready high before BIST, as planned", ready_high_last);
+      bist_aligned = 1'b0;
+    end else if (bist_take_clear) begin
+      $display("INFO cycle %0d: last edge with ref_ready high before BIST, %0d edges after the start",
+               ready_high_last, lag);
+      bist_lag = lag;
+      bist_lag_known = 1'b1;
+    end
+  endtask
+
   // BIST window: ref_ready falls after the update and stays low for the run
   task automatic check_bist(input logic ready, input int now);
     case (bist_state)
@@ -761,6 +922,13 @@ module echo_canceller_tb;
           bist_update_seen = 1'b0;
           bist_state = BIST_WAIT_FALL;
           bist_wait = 0;
+
+          // A timed start enters BIST mode on the edge after its last ready edge
+          if (bist_aligned && ready === 1'b0) begin
+            bist_state = BIST_LOW;
+            bist_low = 1;
+            note_bist_fall(now);
+          end
         end else if (ready !== 1'b1) begin
           fail("ref_ready low before the BIST start");
         end
@@ -769,7 +937,7 @@ module echo_canceller_tb;
         if (ready === 1'b0) begin
           bist_state = BIST_LOW;
           bist_low = 1;
-          $display("INFO cycle %0d: ref_ready fell for BIST", now);
+          note_bist_fall(now);
         end else begin
           bist_wait = bist_wait + 1;
           if (bist_wait > BIST_START_LIMIT) fail("ref_ready did not fall after the BIST start");
@@ -922,6 +1090,7 @@ module echo_canceller_tb;
         tap_step(1'b1, 1'b0, bit_out);
         bist_update_seen = 1'b1;
         tap_step(1'b0, 1'b0, bit_out);
+        note_bist_take();
       end
       default: fail("unknown TAP operation");
     endcase

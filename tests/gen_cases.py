@@ -29,6 +29,7 @@ OP_FLAGS = 8
 OP_REPEAT = 9
 OP_HEADER = 10
 OP_BIST_START = 11
+OP_BIST_ALIGN = 12
 OP_END = 15
 
 # TAP operations
@@ -59,6 +60,14 @@ READY_BIST = 3
 # accepted before ref_ready falls
 BIST_WINDOW = 64
 BIST_OFFSETS = (0, 21, 24, 40)
+
+# MBIST register bits above busy and done. The TAP may show a run's result
+# in them while it still reads busy, so a poll judges them then only where
+# the final value is zero.
+RESULT_BITS = 0xFFFC
+
+# ref_ready stays low on this many edges after the release of rst_n
+RESET_READY_EDGES = 3
 
 # Watchdog allowances in clk cycles
 CLK_PER_TCK = 8
@@ -164,6 +173,7 @@ class Scenario:
         self.model = None
         self.ready = []
         self.junk = True
+        self.last_ready = {}
         self.reset(0, 10)
         self.modes[0] = READY_ANY
         self.modes[1] = READY_ANY
@@ -214,7 +224,11 @@ class Scenario:
     def reset(self, cycle, length):
         for offset in range(length):
             self.reset_low.add(cycle + offset)
-        self._touch(cycle + length + 2)
+        self._touch(cycle + length + RESET_READY_EDGES)
+
+    def first_ready(self, cycle, length):
+        """The first edge that can take a transfer after reset(cycle, length)."""
+        return cycle + length + RESET_READY_EDGES
 
     def mode(self, start, stop, mode):
         for cycle in range(start, stop):
@@ -251,6 +265,7 @@ class Scenario:
         self.tap(cycle, TAP_TRST, value=tck_cycles, steps=tck_cycles + 4, flags=0x200 if rising else 0)
 
     def tap_poll(self, cycle, final, busy_value=0x0000, busy_mask=0xFFFF):
+        busy_mask &= ~(final & RESULT_BITS)
         self.tap(cycle, TAP_POLL, value=(busy_mask << 16) | busy_value, expect=final, steps=40)
 
     def tap_sequence(self, cycle, steps):
@@ -276,6 +291,17 @@ class Scenario:
         self.op(cycle, OP_BIST_START)
         self.tck_steps += 4
 
+    def bist_timed(self, cycle, last_ready):
+        """Update-DR of a parked start, timed by the bench so that `last_ready` is the
+        last edge with ref_ready high. The bench idles the ports for up to a tck cycle
+        at `cycle`, so that nothing between the two may block the timeline. The run is
+        waited for on the next edge."""
+        self.op(cycle, OP_BIST_ALIGN, c=last_ready - cycle)
+        self.last_ready[cycle] = last_ready
+        self.bist_wait(last_ready + 1, 0x0002)
+        self.blocking += 2 * CLK_PER_TCK
+        self.tck_steps += (last_ready - cycle) // CLK_PER_TCK + 8
+
     def request_burst(self, cycle, channel, bits):
         """A request word on every edge until the first of four outstanding answers is loaded."""
         word = (1 << 23) | (1 << 22) | (channel << 20) | (bits & 0xFFFFF)
@@ -284,6 +310,7 @@ class Scenario:
 
     def bist_wait(self, cycle, final, busy_value=0x0001, busy_mask=0xFFFF, start_while_busy=False):
         a = 0x400 if start_while_busy else 0
+        busy_mask &= ~(final & RESULT_BITS)
         self.op(cycle, OP_BIST_WAIT, a=a, b=(busy_mask << 16) | busy_value, c=final)
         self.blocking += BIST_ALLOWANCE
 
@@ -315,9 +342,8 @@ class Scenario:
     def _compute_ready(self):
         self.ready = []
         for cycle in range(self.end):
-            if cycle in self.reset_low:
-                value = READY_LOW
-            elif (cycle - 1) in self.reset_low or (cycle - 2) in self.reset_low:
+            released = range(cycle - RESET_READY_EDGES, cycle + 1)
+            if any(earlier in self.reset_low for earlier in released):
                 value = READY_LOW
             else:
                 value = self.modes.get(cycle, READY_HIGH)
@@ -348,12 +374,23 @@ class Scenario:
         self._expand_holds()
         model = ec.EchoCanceller()
         starting = False
+        last_ready = None
         for cycle in range(self.end):
             for code, _, a, _, _ in self.ops.get(cycle, []):
                 if code == OP_BIST_UPDATE:
                     model.bist(cycle)
                 elif code == OP_BIST_START:
                     starting = True
+                elif code == OP_BIST_ALIGN:
+                    last_ready = self.last_ready[cycle]
+                    if self.ready[last_ready] != READY_HIGH:
+                        raise ValueError("%s: ref_ready is not high on the last ready edge %d"
+                                         % (self.name, last_ready))
+                    if any(later in self.ops for later in range(cycle + 1, last_ready + 1)):
+                        raise ValueError("%s: the timeline blocks before the last ready edge %d"
+                                         % (self.name, last_ready))
+                    if last_ready not in self.north and last_ready not in self.west:
+                        raise ValueError("%s: no transfer on the last ready edge %d" % (self.name, last_ready))
                 elif code in (OP_BIST_WAIT, OP_TAP_WAIT) and starting:
                     # The run ends, or is aborted by trst_n before the TAP is idle
                     model.bist(cycle)
@@ -385,6 +422,11 @@ class Scenario:
             if optional and (model.outputs[-1].kind == "underrun" or not model.outputs[-1].defined
                              or model.status(sample[0])[0] & 0xF != status[0] & 0xF):
                 raise ValueError("%s: optional sample at cycle %d changes the status" % (self.name, cycle))
+
+            # A timed BIST run starts after the transfers of its last ready edge
+            if cycle == last_ready:
+                model.bist(cycle)
+                last_ready = None
         self.model = model
         return model
 
@@ -432,7 +474,8 @@ class Scenario:
                 if sample:
                     channel, d = sample
                     b = (1 << 31) | (channel << 29) | ((d[0] & 0x3FFF) << 15) | ((d[1] & 0x3FFF) << 1)
-                lines.append(encode(OP_CYCLE, mode, rst, answer, a, b, 1 if cycle in self.optional else 0))
+                flags = (1 if cycle in self.optional else 0) | (2 if cycle in self.last_ready.values() else 0)
+                lines.append(encode(OP_CYCLE, mode, rst, answer, a, b, flags))
             else:
                 if idle_count and (mode != idle_mode or rst != idle_reset):
                     flush()
@@ -469,7 +512,7 @@ class Scenario:
             kinds[output.kind if output.defined else "undefined"] += 1
         requests = model.requests
         resets = sum(1 for cycle in self.reset_low if cycle - 1 not in self.reset_low) - 1
-        bists = sum(1 for ops in self.ops.values() for op in ops if op[0] in (OP_BIST_UPDATE, OP_BIST_START))
+        bists = sum(1 for ops in self.ops.values() for op in ops if op[0] in (OP_BIST_UPDATE, OP_BIST_START, OP_BIST_ALIGN))
         return ("paired %d, pass-through %d, underrun %d, undefined %d, answers %d, "
                 "discarded %d, dropped %d, resets %d, BIST %d"
                 % (kinds["paired"], kinds["through"], kinds["underrun"], kinds["undefined"],
@@ -544,12 +587,12 @@ def reset_core():
     # the first ready edge, channel 0 is left with two queued references
     scenario.wait_answers(period(12) + 90)
     low_first = period(12) + 100
-    low_last = period(13) - 2
+    low_last = period(13) - 3
     scenario.reset(low_first, low_last - low_first + 1)
-    edge3 = low_last + 3
-    assert edge3 == period(13) + 1
+    assert scenario.first_ready(low_first, low_last - low_first + 1) == period(13) + 1
     scenario.rx(period(12) + 150, 2, (1000, -1000))
     scenario.rx(low_last + 1, 3, (2000, 2000))
+    scenario.rx(low_last + 2, 0, (-2000, 1500))
     for channel in range(4):
         x, d = sources[channel].next()
         t = period(12 + 1) + channel
@@ -585,8 +628,9 @@ def reset_core():
     scenario.stream(period(24), 1, sources, leads, first=24)
     scenario.read(period(24) + 2, 2, 250, slow=True)
     scenario.reset(period(24) + 4, 8)
-    scenario.status(period(24) + 14, 0)
-    scenario.status(period(24) + 15, 3)
+    ready = scenario.first_ready(period(24) + 4, 8)
+    scenario.status(ready, 0)
+    scenario.status(ready + 1, 3)
     scenario.stream(period(25), 4, sources, leads, first=25)
     scenario.wait_answers(period(28) + 10)
     scenario.read(period(28) + 20, 0, 0)
@@ -858,19 +902,118 @@ def bist_run():
     scenario.mode(abort + 1, abort + 1001, READY_BIST)
     scenario.tap_dr(abort + 300, 16, 0, 0x0001)
     scenario.reset(abort + 1001, 1)
-    edge3 = abort + 1001 + 1 + 2
+    ready = scenario.first_ready(abort + 1001, 1)
     x, d = sources[0].next()
-    scenario.ref(edge3, 0, x)
-    scenario.rx(edge3, 0, d)
-    scenario.configure(edge3 + 1, range(4), 1, 0, 1, 0)
-    scenario.tap_poll(edge3 + 1, 0x0006, busy_value=0x0001, busy_mask=0xFFFF)
-    resume = edge3 + PERIOD + 20
+    scenario.ref(ready, 0, x)
+    scenario.rx(ready, 0, d)
+    scenario.configure(ready + 1, range(4), 1, 0, 1, 0)
+    scenario.tap_poll(ready + 1, 0x0006, busy_value=0x0001, busy_mask=0xFFFF)
+    resume = ready + PERIOD + 20
     scenario.stream(resume, 26, sources, leads, first=20)
     scenario.wait_answers(resume + 26 * PERIOD)
     for channel in range(4):
         scenario.status(resume + 26 * PERIOD + 10 + channel, channel)
     scenario.tap_dr(resume + 26 * PERIOD + 10, 16, 0, 0x0006)
+
+    # Transfers on the last edge with ref_ready high before a run
+    cycle = resume + 26 * PERIOD + 40
+    for case in (last_ready_read, last_ready_status, last_ready_underrun, last_ready_late):
+        cycle = case(scenario, cycle, sources)
     return scenario
+
+
+def park_start(scenario, cycle):
+    """Answers drained and an MBIST start shifted in and parked in Pause-DR."""
+    scenario.wait_answers(cycle)
+    scenario.tap_dr_pause(cycle, 16, 0x0001)
+    scenario.tap_wait(cycle)
+
+
+def overflow_and_four_reads(scenario, cycle, sources):
+    """Channel 3 overflows, readback_overflow is cleared, channel 0 is synchronized
+    and four READs of channel 0 wait for the sweep of its next sample. Returns the
+    edge of that sample."""
+    for index in range(3):
+        scenario.ref(cycle + 10 + index, 3, (50 * index - 60, 40 - 30 * index))
+    scenario.status(cycle + 14, 0)
+    scenario.wait_answers(cycle + 15)
+    x, d = sources[0].next()
+    scenario.ref(cycle + 20, 0, x)
+    scenario.rx(cycle + 30, 0, d)
+    sample = cycle + 30 + PERIOD
+    x, d = sources[0].next()
+    scenario.ref(sample - 40, 0, x)
+    scenario.rx(sample, 0, d)
+    scenario.read(sample, 0, 255, slow=True)
+    for offset, index in ((1, 254), (2, 0), (3, 287)):
+        scenario.read(sample + offset, 0, index)
+    return sample
+
+
+def last_ready_read(scenario, cycle, sources):
+    """A READ on the last ready edge with four outstanding is discarded and sets
+    readback_overflow, which the status after the run keeps beside channel 3's
+    ref_overflow."""
+    park_start(scenario, cycle)
+    sample = overflow_and_four_reads(scenario, cycle, sources)
+    last = sample + 8
+    scenario.bist_timed(sample - 60, last)
+    scenario.read(last, 0, 300)
+    scenario.status(last + 20, 3)
+    return last + 30
+
+
+def last_ready_status(scenario, cycle, sources):
+    """A READ_STATUS of channel 3 on the last ready edge with four outstanding is
+    discarded, so it clears nothing and sets readback_overflow."""
+    park_start(scenario, cycle)
+    sample = overflow_and_four_reads(scenario, cycle, sources)
+    last = sample + 8
+    scenario.bist_timed(sample - 60, last)
+    scenario.status(last, 3)
+    scenario.status(last + 20, 3)
+    return last + 30
+
+
+def last_ready_underrun(scenario, cycle, sources):
+    """A receive sample of synchronized channel 0 with an empty queue on the last
+    ready edge is an underrun. Its cancelled sample leaves with the estimate from
+    three pairings a period apart, and ref_underrun is kept through the run."""
+    park_start(scenario, cycle)
+    scenario.status(cycle + 5, 0)
+    scenario.wait_answers(cycle + 6)
+    first = cycle + 60
+    for k in range(3):
+        x, d = sources[0].next()
+        scenario.ref(first + k * PERIOD - 40, 0, x)
+        scenario.rx(first + k * PERIOD, 0, d)
+    last = first + 3 * PERIOD
+    _, d = sources[0].next()
+    scenario.bist_timed(last - 60, last)
+    scenario.rx(last, 0, d)
+    scenario.status(last + 20, 0)
+    return last + 30
+
+
+def last_ready_late(scenario, cycle, sources):
+    """Channel 1 breaks rule R2 with samples 63 and 1 cycles before the last ready
+    edge and one on it. The sample on that edge meets the sweep of the sample two
+    before it unfinished and sets estimate_late, which the run keeps."""
+    park_start(scenario, cycle)
+    scenario.status(cycle + 5, 1)
+    scenario.wait_answers(cycle + 6)
+    x, d = sources[1].next()
+    scenario.ref(cycle + 20, 1, x)
+    scenario.rx(cycle + 30, 1, d)
+    first = cycle + 30 + PERIOD
+    last = first + 63
+    scenario.bist_timed(first - 60, last)
+    for t, lead in ((first, 40), (last - 1, 20), (last, 10)):
+        x, d = sources[1].next()
+        scenario.ref(t - lead, 1, x)
+        scenario.rx(t, 1, d)
+    scenario.status(last + 20, 1)
+    return last + 30
 
 
 def config_run():
@@ -1393,8 +1536,8 @@ def random_run(name, seed, segments):
             holder = rng.randrange(4)
             scenario.ref(cycle + 6, holder, (signed(rng, 10), signed(rng, 10)), hold=True)
             scenario.reset(cycle + 5, low)
-            last_ref[holder] = cycle + 5 + low + 2
-            cycle = cycle + 5 + low + 3
+            last_ref[holder] = scenario.first_ready(cycle + 5, low)
+            cycle = last_ref[holder] + 1
             if rng.random() < 0.5:
                 x, d = sources[holder].next()
                 scenario.rx(cycle - 1, holder, d)

@@ -83,7 +83,8 @@ module reset_xcheck_tb;
   // The discovery pass dumps the whole hierarchy once so that the script can
   // find every SRAM macro and clock-gate cell. The check pass dumps only
   // those scopes and the top, from the point at which both resets have
-  // acted.
+  // acted. The late-release pass dumps nothing.
+`ifndef RESET_XCHECK_LATE
   initial begin
 `ifdef RESET_XCHECK_DISCOVER
     $dumpfile("discover.vcd");
@@ -96,6 +97,7 @@ module reset_xcheck_tb;
 `include "reset_xcheck_scopes.svh"
 `endif
   end
+`endif
 
   // ==========================================================================
   // North and west traffic
@@ -194,6 +196,7 @@ module reset_xcheck_tb;
   logic [31:0] scanned;
   bit          ready_seen;
 
+`ifndef RESET_XCHECK_LATE
   initial begin
     // Both resets fall before the first clock edge. A reset that is still
     // unknown at an edge would let the simulator load flops that have no
@@ -294,5 +297,78 @@ module reset_xcheck_tb;
     end
     $finish;
   end
+
+`else
+  // ==========================================================================
+  // Late release at the core reset synchronizer
+  // ==========================================================================
+
+  // The script delays rst_n at the two flops of u_reset_sync by more than
+  // RELEASE_LEAD, so that they see the release one edge after every other
+  // flop. A READ_STATUS of channel 0 is offered from reset on and held
+  // until the port accepts it.
+  localparam real RELEASE_LEAD = 1.0;
+  localparam int  LATE_CYCLES  = 3000;
+
+  wire core_reset_n = dut.\u_reset_sync.rst_n_out ;
+
+  bit released = 1'b0;
+  int edges = 0;
+  int ready_edge = 0;
+  int core_edge = 0;
+  int accepted = 0;
+  int accepted_in_reset = 0;
+  int answered = 0;
+
+  // Values seen by the flops at each rising edge of clk since the release
+  always @(posedge clk) begin
+    if (released) begin
+      edges++;
+      if (ref_ready === 1'b1 && ready_edge == 0) ready_edge = edges;
+      if (core_reset_n === 1'b1 && core_edge == 0) core_edge = edges;
+      if (ref_valid === 1'b1 && ref_ready === 1'b1) begin
+        accepted++;
+        if (core_reset_n !== 1'b1) begin
+          accepted_in_reset++;
+          $display("LATE RELEASE ERROR: request accepted on edge %0d while the pin registers are in reset", edges);
+        end
+      end
+      if (out_valid === 1'b1 && out_tag === 1'b1) answered++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (accepted > 0) ref_valid = 1'b0;
+  end
+
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    ref_valid = 1'b1;
+    ref_type = 1'b1;
+    ref_channel = 2'd0;
+    {ref_i, ref_q} = {4'd4, 16'd0};
+
+    #(CHECK_START);
+    trst_n = 1'b1;
+    @(posedge clk);
+    #(2.0 * CLOCK_HALF - RELEASE_LEAD);
+    rst_n = 1'b1;
+    released = 1'b1;
+
+    wait (edges == LATE_CYCLES);
+    $display("late release: ref_ready first high on edge %0d, pin registers out of reset on edge %0d",
+             ready_edge, core_edge);
+    $display("late release: %0d requests accepted, %0d of them while the pin registers were in reset, %0d answers in %0d cycles",
+             accepted, accepted_in_reset, answered, LATE_CYCLES);
+    if (accepted == 0 || accepted_in_reset != 0 || answered != accepted) begin
+      $display("LATE RELEASE FAIL");
+    end else begin
+      $display("LATE RELEASE PASS");
+    end
+    $finish;
+  end
+`endif
 
 endmodule
