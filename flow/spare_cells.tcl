@@ -95,6 +95,57 @@ dict for { side cells } $port_cells {
   lappend sites [list $side 0 {*}[register_centre $cells]]
 }
 
+# Registers beyond the reach of every group
+proc is_register { master } {
+  return [expr { [$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"
+                 && [$master findMTerm GCLK] eq "NULL" }]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" || ![is_register $master] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend registers [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A tile whose registers have too few cells around them for a group of its
+# own can still lie beyond the reach of its neighbours' groups. Each such
+# tile gets a group at the centre of the registers left out. The aim is 50 um
+# inside the reach, since a group spans about 60 um and legalization moves it.
+set aim [expr { $::env(SPARE_REACH) - 50.0 }]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set far [dict create]
+  foreach point $registers {
+    lassign $point x y
+    set nearest 1e9
+    foreach site $sites {
+      set nearest [expr { min($nearest, abs($x - [lindex $site 2]) + abs($y - [lindex $site 3])) }]
+    }
+    if { $nearest > $aim } {
+      set key [list [clock_region $x $y] [expr { int($x / $tile_size) }] [expr { int($y / $tile_size) }]]
+      dict lappend far $key $point
+    }
+  }
+  if { [dict size $far] == 0 } {
+    break
+  }
+  dict for { key points } $far {
+    set region [lindex $key 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr { $sum_x + [lindex $point 0] }]
+      set sum_y [expr { $sum_y + [lindex $point 1] }]
+    }
+    set index [llength [lsearch -all -index 0 $sites $region]]
+    lappend sites [list $region $index [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+    puts "Spare group $region $index for [llength $points] registers beyond [format %.0f $aim] um"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------------------
