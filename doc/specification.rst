@@ -677,17 +677,17 @@ scan chain. The spare gates, their tie cells and tie nets carry dont_touch,
 so that no later stage removes or resizes them. The spare flops carry none,
 because the tree builder stops on a dont_touch sink.
 
-Run 23 placed 1,196 spare cells (17,549 um2) in 52 groups: three in each
-lane band, 16 in the residual band, 20 in the spine and one beside each port
-side and the TAP, with the farthest register 274.4 um from a group. Its
-standard-cell area at sign-off was 1,425,012 um2 against 1,406,270 um2 in run
-21.
+Run 28 placed 1,242 spare cells (18,224 um2) in 54 groups: three in lanes 1
+to 3, four in lane 0, 16 in the residual band, 21 in the spine and one beside
+each port side and the TAP, with the farthest register 268.1 um from a group.
 
 The groups are placed after global placement. Each clock region of section
 11 is cut into tiles of about 250 um, and every tile that holds at least 200
 cells gets a group at the centre of its cells. One more group stands at the
 centre of each side's port registers (north ``ref_*``, west ``rx_*``, east
-``out_*``) and of the TAP. Every register must lie within 300 um of a group,
+``out_*``) and of the TAP. Registers that are then more than 250 um from
+every group get one more group in each tile that holds them, at their
+centre. Every register must lie within 300 um of a group,
 measured along x plus y. A patch net then runs at most about 600 um there and
 back, about 0.1 pF and 65 ps of wire at the flow's wire estimates, which the
 spare sg13g2_buf_8 drives well within the slew limit. The floorplan check
