@@ -7,7 +7,7 @@ Implementation Runs
 =====================
 
 Every run that decided something is listed in the next table, failed ones
-too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 27 give sign-off's figures (slow corner, func mode,
+too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 28 give sign-off's figures (slow corner, func mode,
 with sign-off's extraction), and run 11 sign-off's setup figures with the
 flow's hold; the others give the flow's own. Timing is at the slow corner
 (slow_1p08V_125C) with 5% OCV and 0.22 ns setup uncertainty, in the func mode unless a mode is named, and uses ideal
@@ -47,4 +47,5 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 25  ECO on, make signoff PASS +0.110   0        +0.051    0        0          1,425,122     d4855fc
 26  from empty, FAIL mutants  +0.110   0        +0.051    0        0          1,425,122     ae2a007
 27  run 26's build, FAIL mut. +0.110   0        +0.051    0        0          1,425,122     ae2a007
+28  from empty, signoff PASS  +0.108   0        +0.050    0        0          1,427,354     adc925a
 === ========================= ======== ======== ========= ======== ========== ============= =======

@@ -9,72 +9,75 @@ and basis terms. The block has full scan, clock gating, memory BIST and an IEEE 
 size is about 78,000 logic cells at four lanes (the first plan of 32,000 was corrected after trial
 synthesis), against a ceiling of 156,000.
 
-![routed layout, run 25](runs/25_routed.png)
+![routed layout, run 28](runs/28_routed.png)
 
-**Release 1.1 of `echo_canceller` is signed off.** Its flow is that of commit d4855fc, and its views and
-recorded figures are those of commit 62c6df3. Run 25 resumed run 23's build folder from the ECO stage
-at d4855fc (no earlier stage's inputs had changed) and then ran `make signoff THREADS=8 SIGNOFF_THREADS=3
-RECORD=1` at 9932d07, which gave `SIGNOFF PASS` (30 checks passed) with every own check passing, the BIST
-case included. Run 24, `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at
-d4855fc, built the same database: its eleven views, and the sha256 of its GDS and SPEF, equal run 25's
-byte for byte. `signoff run --release` at the release commit 62c6df3 gave `SIGNOFF PASS` with 32 checks
-passed (the release bars, the planted integration-table fault and the 19 recorded figures included), on
-run 25's build folder and again on run 24's, with equal figures. Run 24's own `make signoff` had run its
-sign-off step at d4855fc, which still held run 23's views, and that step was stopped by hand. `runs/24_release.rst` records both runs. Run 26,
-`make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` from an empty build folder at ae2a007 (which changed
-only the test command), built the same GDS and views and passed 29 checks with 118 of 120 figures equal
-to run 25's, but failed the mutants check at 25 of 30, since sign-off's proof for mutant 7 was cut off
-(`runs/26_release.rst`). Run 27, `make signoff THREADS=8 SIGNOFF_THREADS=4` at 0b7193d on run 26's build
-folder (every flow stage unchanged), failed the same way: 30 checks passed, mutants 25 of 30 with mutant 7's
-proof cut off at 16.79 s, and every own check passed; its release check at 0b7193d passed 31 checks and
-failed mutants the same way, at 15.90 s (`runs/27_signoff.rst`). Figures below come from run 25
-unless another run is named.
+**`echo_canceller` is signed off at commit adc925a.** Run 28 laid out the RTL of commit d3ae4b4 from an
+empty build folder (synthesis through the spare cells at d3ae4b4, the spare cells and every later stage
+at b99870f), and `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` on a clean checkout of adc925a, on
+that build folder, gave `SIGNOFF PASS` (30 checks passed) with every own check passing, the BIST case
+included (`runs/28_signoff.rst`). Its figures were recorded at 8ed2c6f, where `signoff run --release -j 6`
+on the same build folder gave `SIGNOFF PASS` with 32 checks passed. Figures below come from run 28 unless
+another run is named.
 
-The RTL was frozen at commit 25c3d46, with one change since (04287a5, a sequencer fix that a failing test
-asked for). The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um
-(53.9% utilization at global placement, 55.9% with placement's buffers and the spare cells, 58.9% routed).
+Commit d3ae4b4 mends two faults of the north and west ports. A transfer accepted on the edge that drops
+`ref_ready` for a BIST run now keeps every status effect that one accepted an edge earlier has, and
+`ref_ready` is a core register reset by the synchronized core reset, so it can no longer be high while
+the pin registers are in reset. The first transfer after `rst_n` rises is therefore made on the fourth
+rising edge of `clk`, one later than in release 1.1 (`doc/interface.rst`, section 2). Release 1.1 (runs
+24 and 25, views of 62c6df3) holds the RTL before the mend.
 
-| Target | Limit | Measured, run 25 | Status |
+The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um (53.9%
+utilization at global placement, 55.9% with placement's buffers and the spare cells, 59.0% routed).
+
+| Target | Limit | Measured, run 28 | Status |
 |---|---|---|---|
 | Throughput | 256 cycles per sample per channel | 256 | met (signoff bench) |
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
-| Mutants caught | 85% over all modules, 70% in control | 86.7% (26 of 30), 90.0% (18 of 20); 83.3% in runs where mutant 7's proof is cut off | met in runs 24 and 25, missed in runs 26 and 27; not repeatable (note below) |
-| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.110 ns (run 21: +0.053) | met (signoff slack, 78 of 78) |
-| Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 21: +0.051) | met |
+| Mutants caught | 85% over all modules, 70% in control | 90.0% (27 of 30), 90.0% (18 of 20) | met (signoff mutants) |
+| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.108 ns (run 25: +0.110) | met (signoff slack, 78 of 78) |
+| Hold, every mode and corner | slack >= 0 | +0.050 ns, fast corner (run 25: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
-| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.306 ns, 119.1 ps | met (signoff clocks, 32 of 32) |
-| Insertion delay | at most 3.0 ns | 2.827 ns | met (own clock check) |
-| SRAM clock lead | 0.92 to 3.37 ns | 1.350 to 1.745 ns | met (own clock check) |
-| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.703 to 2.827 ns, all 92 inside (run 21: 21 early, down to 2.618 ns) | met (own clock check) |
-| Logic cells | at most 156,000 | 78,311 (cell area 1,425,122 um2, run 21: 1,406,270) | met (signoff size) |
-| Spare cells | a group in every region, every register within 300 um | 1,196 cells in 52 groups, 274.4 um | met (own floorplan check) |
+| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.305 ns, 149.3 ps | met (signoff clocks, 32 of 32) |
+| Insertion delay | at most 3.0 ns | 2.823 ns | met (own clock check) |
+| SRAM clock lead | 0.92 to 3.37 ns | 1.361 to 1.716 ns | met (own clock check) |
+| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.724 to 2.823 ns, all 92 inside (run 25: 2.703 to 2.827) | met (own clock check) |
+| Logic cells | at most 156,000 | 78,009 (cell area 1,427,354 um2, run 25: 1,425,122) | met (signoff size) |
+| Spare cells | a group in every region, every register within 300 um | 1,242 cells in 54 groups, 268.1 um | met (own floorplan check) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
 | DRC (main rules) | clean | 3 of 3 items, no marker | met (signoff drc) |
-| LVS, antennas, equivalence, structure | clean | lvs 10 of 10, antenna, equiv, structure pass | met |
-| Extra DRC rules (own run) | clean | every deck ended without a marker: LU.c1 in tiles of 300 um (1,108 s), M2 flat (its 2 deep-mode M2.c1 markers are the checker's), the rest deep | met (`runs/25_extra_drc.rst`) |
-| Static IR drop | 1.6% | 0.617% | met (signoff ir) |
-| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 9.25 mV, VSS 6.42 mV; 0.93 of it (Metal1 rails) | met (own check) |
-| BIST power and drop | both limits at the higher case | 74.8 mW against 178.9 mW for the workload; at 1.25 times VDD 5.99 mV, Metal1 0.64 | met; the workload binds the grid |
+| LVS, antennas, equivalence, structure, crossings | clean | lvs 10 of 10, antenna, equiv, structure, crossings 12 of 12 | met |
+| Extra DRC rules (own run) | clean | every deck but LU.a ended without a marker: LU.c1 in tiles of 300 um (689 s), M2 flat, the rest deep; LU.a stopped at 55 min | open for LU.a (`runs/28_signoff.rst`) |
+| Static IR drop | 1.6% | 0.581% | met (signoff ir) |
+| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 8.72 mV, VSS 6.53 mV; 0.96 of it (Metal1 rails) | met (own check) |
+| BIST power and drop | both limits at the higher case | 75.7 mW against 179.4 mW for the workload; at 1.25 times VDD 6.00 mV, Metal1 0.64 | met; the workload binds the grid |
 | Hand-off views | equal to the committed `views/` | 12 of 12 | met (signoff rebuilt) |
-| Power, peak workload window | | 178.9 mW (run 21: 177.8 mW) at the typical corner | measured |
+| Power, peak workload window | | 179.4 mW (run 25: 178.9 mW) at the typical corner | measured |
 
 The block is one flat level, so sign-off's timing is already flat, with the SRAMs by their Liberty views.
 
-The mutants check is at its bar, and its verdict on this draw is not repeatable. Sign-off sets mutant 7
-aside by a proof limited to 22 s of processor time, and that proof's own time varied from 12.4 s to more
-than 17.3 s between runs on this machine. It ended in time in runs 24 and 25, in both release checks and
-in two runs of the check alone (26 of 30), and was cut off in runs 23, 26 and 27, in run 27's release check, and in a run of the test command at
-b0bd948 (25 of 30, 83.3%, which fails the test command's function step). The proof slows with the jobs
-beside it (16.9 s with eight, 14.0 s with two, on a quiet machine) and with other work on the machine: beside
-a flow run's routing it was cut off at 17.6 s with two jobs in `make ci` at 5ea9a22, and ended at 18.4 s
-with one. With one job it took 12.6 s beside a flow run's ECO stage (the test command at aff8b21) and
-15.9 s on a quiet machine (the check alone at 1be9218, 25 December 2026), and `make check-mutants` at
-0851f4f, alone on the machine with one job, lost it at 17.6 s three hours later. CI's run of the test command at
-1be9218 failed its function step, which ran this check with one job; that step's log was not kept. The
-test command therefore leaves the check out. No port shows mutant 7 (`tb/README.rst`, section 8), so no test can catch it; a
-run can still fail on it with nothing changed.
+The mutants check no longer turns on mutant 7. Sign-off sets that mutant aside only when a proof ends
+within 22 s of processor time, which it did not in every earlier run. Since `ref_ready` follows the core
+reset, the bench catches mutant 12, so a run in which the proof is cut off still counts 26 of 30, at the
+bar (`tb/README.rst`, section 8).
+
+## Changes from release 1.1
+
+- North port (d3ae4b4): a READ or READ_STATUS discarded on the edge that drops `ref_ready` for BIST sets
+  `readback_overflow` and clears nothing, and an underrun, a rule-R2 sample or a reference overflow on
+  that edge sets its status bit. `ref_ready` is reset by the synchronized core reset and rises on the
+  third edge after the release of `rst_n`, so `rst_n` reaches only the two flops of the reset
+  synchronizer. The bench places transfers on that edge by timed MBIST starts, and the reset X-check has
+  a run with the release 1.1 ns late at the reset synchronizer; each new test fails on the RTL before
+  d3ae4b4 (`tb/README.rst`, section 9).
+- Documents: the interface and the integration notes close the outcomes that they had left open (unused
+  word bits, the answer bound, MBIST register reads around `rst_n`, `trst_n` and `test_mode`, rule R2's
+  span and outcome, the last answer before BIST).
+- Spare cells: a tile whose registers are beyond the reach of every group gets a group at their centre
+  (54 groups against 52).
+- Cost against release 1.1: 2,232 um2 of cell area (0.16%), 0.5 mW of the workload's power; setup and
+  hold within 2 ps.
 
 ## Changes from release 1.0
 
@@ -97,32 +100,23 @@ run can still fail on it with nothing changed.
 
 ## Open items
 
-- Extra DRC rules: LU.c1 ends on the block only in KLayout's tiled mode (tiles of 300 um, borders of 20 um
-  against the rule's 6 um), where it found no marker; in deep and flat mode it ran 8,730 s and 4,522 s
-  without ending. The planted case `make check-drc-tiled-planted` shows both modes flag the same ties.
-  Sign-off still leaves the extra rules out.
-- No `make signoff` from an empty build folder has passed at one commit: run 26 at ae2a007 failed only the
-  mutants check (mutant 7's proof cut off at 17.83 s with nothing else on the machine), and its release
-  check at ae2a007 lost the same proof at 16.82 s beside the BIST power step and was stopped with 28 checks
-  passed. Its own checks after sign-off all passed. Run 27's sign-off at 0b7193d on run 26's build lost the
-  proof at 16.79 s beside its own checks, and the release check at 0b7193d at 15.90 s. A new run from empty takes about seven hours here (5 h 11 min of
-  flow in run 26), and its verdict would still turn on mutant 7's proof. Run 24 built the
-  same database from an empty folder at d4855fc, and run 25's sign-off and the release checks at 62c6df3
-  passed on it.
-- Mutants (tool: the set-aside proof's time limit): the verdict turns on whether sign-off's 22-s proof for
-  mutant 7 ends (see above). The test command at 1be9218, run by CI on a clean checkout, failed its
-  function step, which then ran this check with one job; the step's log was
-  not kept. The test command now leaves the check out, so that its verdict does not depend on the
-  machine's speed; `make check-mutants` and `make signoff` run it. A pending row cannot hold it, since the
-  check then fails on every run in which the proof ends. Survivors 9, 12, 17, 18, 95 and 102 have no
-  stimulus within the specification that shows them (`tb/README.rst`, section 8); a test that catches one
-  of them would put the check above its bar whatever happens to mutant 7.
-- Port registers: the lowest arrives at 2.703 ns, 3 ps inside the window. The routing after the ECO's
-  timing moved it by at least 17 ps, against the ECO's guard of 20 ps.
+- Extra DRC rules: on run 28's GDS every deck of the kit's extra rules ended without a marker except LU.a,
+  which was stopped at its limit of 55 min (it ended clean in 4,569 s on release 1.1's GDS). LU.c1 ends
+  only in KLayout's tiled mode (tiles of 300 um, borders of 20 um against the rule's 6 um), which
+  `make check-drc-tiled-planted` shows to flag the same ties as flat mode. Sign-off leaves the extra
+  rules out.
+- Mutant 7 stays set aside only when sign-off's proof ends within its limit of 22 s of processor time,
+  which it did not in runs 23, 26 and 27. Its verdict no longer decides the check: with the bench catching
+  mutant 12, a cut-off proof leaves 26 of 30, at the bar. Survivors 9, 17, 18, 95 and 102 have no
+  stimulus within the specification that shows them (`tb/README.rst`, section 8).
+- Clock-pin slew: 149.3 ps against the limit of 150 ps in run 28 (119.1 ps in run 25).
+- Drop and density at 1.25 times peak: the Metal1 rails reach 0.96 of 70% of the LEF limit in run 28.
 - SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
   counted accesses give 4.11 mW (`runs/22_bist_power.rst`).
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
   sign-off's lvs check reads it.
+- The flow's own final report counts ten nets over the fanout limit of 8, counting antenna diodes as
+  loads; sign-off's electrical check, which does not, passes 37 of 37.
 
 ## Hand-off views
 
@@ -139,10 +133,10 @@ The test command is `make ci`. It runs the sign-off command on the lock, the des
 coverage; the flow from synthesis through global placement with its strict checks; `signoff run --early`
 on the placed database; and the project's own checks (reference model, floorplan and scan targets, scan
 shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run` installs what CI needs
-and calls it; at 0b7193d, on a clean checkout with an empty `HOME` and beside run 27, it passed 18 of 18
-steps in 27 min (`runs/27_signoff.rst`). The test command leaves out sign-off's mutants check, whose verdict on this draw turns on the
-speed of the machine (open items); `make check-mutants` runs it alone with one job, and `make signoff`
-runs it with every other check.
+and calls it; at adc925a, on a clean checkout with an empty `HOME` and beside run 28's sign-off, it passed
+18 of 18 steps in 1,052 s (`runs/28_signoff.rst`). The test command leaves out sign-off's mutants check,
+which took 408 s alone with three jobs at b5e930d; `make check-mutants` runs it alone with one job,
+and `make signoff` runs it with every other check.
 
 | Command | What it does |
 |---|---|
