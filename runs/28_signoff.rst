@@ -183,10 +183,8 @@ pSD                        deep         1,936     none
 LU.c, LU.d, LU.d1          deep         698 to    none
                                         2,101
 LU.c1                      tiled        689       none
-LU.a                       deep         3,300     stopped
+LU.a                       deep         3,164     none
 ========================== ============ ========= ==========
 
-Every deck but LU.a ended without a marker of the layout: the two M2.c1
-markers of deep mode are the checker's, as the flat run of the group shows
-again. LU.a was stopped at its limit and is unchecked on run 28's GDS; on
-release 1.1's GDS it ended in 4,569 s without a marker.
+Every deck ended without a marker of the layout: the two M2.c1 markers of
+deep mode are the checker's, as the flat run of the group shows again.
