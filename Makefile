@@ -164,7 +164,7 @@ grt: $(STAMPS)/global-route
 
 route: $(STAMPS)/fill
 
-$(eval $(call keyed,global-route,cts-repair,flow/global_route.tcl $(COMMON),$(RESULTS)/5_1_grt.odb))
+$(eval $(call keyed,global-route,cts-repair,flow/global_route.tcl flow/macro_diodes.tcl $(COMMON),$(RESULTS)/5_1_grt.odb))
 $(eval $(call keyed,detail-route,global-route,flow/detail_route.tcl $(COMMON),$(RESULTS)/5_2_route.odb))
 $(eval $(call keyed,fill,detail-route,flow/fill.tcl $(COMMON),$(RESULTS)/5_3_fill.odb))
 
@@ -183,9 +183,9 @@ eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 gds: $(STAMPS)/gds
 
-$(eval $(call keyed,eco,fill,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_1_eco.odb))
-$(eval $(call keyed,eco-size,eco,flow/eco.tcl $(CLOCKING),$(RESULTS)/6_2_eco.odb))
-$(eval $(call keyed,final,eco-size,flow/final.tcl $(COMMON),$(RESULTS)/6_final.odb))
+$(eval $(call keyed,eco,fill,flow/eco.tcl flow/macro_diodes.tcl $(CLOCKING),$(RESULTS)/6_1_eco.odb))
+$(eval $(call keyed,eco-size,eco,flow/eco.tcl flow/macro_diodes.tcl $(CLOCKING),$(RESULTS)/6_2_eco.odb))
+$(eval $(call keyed,final,eco-size,flow/final.tcl flow/macro_diodes.tcl $(COMMON),$(RESULTS)/6_final.odb))
 $(eval $(call keyed,gds,final,$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt flow/gds_dates.py,$(RESULTS)/6_final.gds))
 
 # Two ECO rounds, each on the database and extraction of the one before

@@ -244,6 +244,14 @@ export ANTENNA_DIODE          = sg13g2_antennanp
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN     = 30
 export DRT_ANTENNA_ITERATIONS = 3
+
+# Diodes beside each SRAM input and each gate that an SRAM drives, within
+# this reach of the pin (um); flow/macro_diodes.tcl says why. The rows along
+# an SRAM's pin edge hold its pin registers and ties, and its 370 diodes or
+# so land 15 to 45 um from their pins (trial on run 29's placement). 50 um
+# of Metal2 (0.2 um wide) over a pin's gate of 0.20 um2 adds 50 to the
+# ratio, and the SRAM's own wire up to 41% of the limit of 200.
+export MACRO_DIODE_REACH      = 50
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Fill without decap cells

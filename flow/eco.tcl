@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 # Two rounds, each a stage of its own on the database that the one before
 # wrote, with that database's extraction: the first trims the clock and
 # repairs with buffers allowed, the second repairs by sizing what the first
@@ -493,6 +494,10 @@ proc eco_round { round } {
       -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
   }
   size_electrical_drivers $::env(ECO_SIZING_ROUNDS)
+  # A buffer added at an SRAM pin or in front of a gate that an SRAM
+  # drives leaves that pin on a new net, which gets its own diode
+  add_macro_diodes
+  global_connect
   detailed_placement
 
   set touched [dict create]

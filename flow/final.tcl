@@ -3,11 +3,15 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 load_stage 6_2_eco.odb
 set_routing
 global_connect
 check_supplies
 check_fanout
+if { [check_macro_diodes $::env(REPORTS_DIR)/macro_diodes.txt] > 0 } {
+  flow_fail "SRAM inputs or gates that SRAMs drive are left without a diode"
+}
 
 save_stage 6_final
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -3,8 +3,18 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 load_stage 4_cts.odb
 set_routing
+
+# Diodes at the SRAMs' inputs and at the gates that they drive, legalized
+# before the first route
+add_macro_diodes
+global_connect
+detailed_placement
+if { [catch { check_placement -verbose } message] } {
+  flow_fail "placement after the macro diodes is not legal: $message"
+}
 
 # Global routing sees less of Metal2 and Metal3 than the placer did, which
 # moves long wires up to Metal4 and Metal5 and keeps the crowded lower
@@ -42,6 +52,8 @@ if { $::env(GRT_REPAIR_HOLD) } {
   repair_hold_modes -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -match_cell_footprint
 }
+add_macro_diodes
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -59,6 +71,9 @@ if { [catch { check_placement -verbose } message] } {
   flow_fail "placement after antenna repair is not legal: $message"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+if { [check_macro_diodes $::env(REPORTS_DIR)/grt_macro_diodes.txt] > 0 } {
+  flow_fail "SRAM inputs or gates that SRAMs drive are left without a diode"
+}
 
 global_connect
 estimate_parasitics -global_routing

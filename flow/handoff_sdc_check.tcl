@@ -27,8 +27,8 @@ utl::redirectStringBegin
 read_spef $handoff/6_final_slow.spef
 set messages [utl::redirectStringEnd]
 set found [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $messages]
-set other [lsearch -all -inline -not -regexp $found { (net|instance) ANTENNA_\d+(:A)? not found|STA-16(48|50)\] message limit}]
-set diodes [lsort -unique [regexp -all -inline {ANTENNA_\d+} $messages]]
+set other [lsearch -all -inline -not -regexp $found { (net|instance) (ANTENNA|MACRO_DIODE)_\d+(:A)? not found|STA-16(48|50)\] message limit}]
+set diodes [lsort -unique [regexp -all -inline {(?:ANTENNA|MACRO_DIODE)_\d+} $messages]]
 puts "SPEF: [expr { [llength $found] - [llength $other] }] messages on the pins of [llength $diodes] antenna diodes"
 if { [llength $other] > 0 } {
   utl::error FLW 61 "SPEF read with messages: [join [lrange $other 0 4] {; }]"

@@ -11,11 +11,15 @@ IR_DIR        ?= build/signoff/echo_canceller/ir
 IR_MAPS_DIR   ?= $(CHECK_RESULTS)/handoff/ir_maps
 IR_MAPS_NOTE  ?= commit $(shell git describe --always --dirty)
 HANDOFF_VIEWS ?= $(CHECK_RESULTS)/handoff
+MACRO_DB      ?= $(CHECK_RESULTS)/6_final.odb
+ANTENNA_GDS   ?= $(CHECK_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 8
 CHECKS        := build/checks
 
 .PHONY: checks check-model check-floorplan check-floorplan-bad check-floorplan-spares check-scan-shift check-scan-shift-cut
 .PHONY: check-clock-tree check-clock-tree-late check-clock-tree-sram-late check-clock-tree-port-late check-ir-scaled check-ir-scaled-bad ir-maps ir-maps-missing
 .PHONY: check-lvs-netlists check-lvs-netlists-bad check-handoff-lef-bad check-handoff-sdc-bad
+.PHONY: check-macro-diodes check-macro-diodes-bare check-antenna-strict check-antenna-strict-planted
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -263,10 +267,56 @@ check-handoff-sdc-bad:
 	test $$status -eq 1 && $(call planted,tests/cases/handoff_bad/sdc_faults.txt,$(CHECKS)/handoff_sdc_bad.log)
 
 # ------------------------------------------------------------------------------
+# Antennas across the SRAMs' edges
+# ------------------------------------------------------------------------------
+
+# A diode within reach of every SRAM input and every gate that an SRAM drives
+check-macro-diodes: vars
+	@mkdir -p $(CHECKS)
+	source <(grep -E "^export [A-Za-z_][A-Za-z0-9_]*=" $(VARS)) && \
+	  MACRO_DB=$(MACRO_DB) MACRO_REPORT=$(CHECKS)/macro_diodes.txt \
+	  openroad -exit -no_init -no_splash scripts/check_macro_diodes.tcl
+
+# Passes only when the placed database, which has no diodes yet, is seen to
+# fail on the pins of every SRAM
+check-macro-diodes-bare: vars
+	@mkdir -p $(CHECKS)
+	status=0; source <(grep -E "^export [A-Za-z_][A-Za-z0-9_]*=" $(VARS)) && \
+	  MACRO_DB=$(FLOORPLAN_DB) MACRO_REPORT=$(CHECKS)/macro_diodes_bare.txt \
+	  openroad -exit -no_init -no_splash scripts/check_macro_diodes.tcl > $(CHECKS)/macro_diodes_bare.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/macro_diodes_bare.log; \
+	test $$status -eq 1 && grep -q "^FAIL macro diodes: [0-9]* pins of 10 SRAMs" $(CHECKS)/macro_diodes_bare.log && \
+	grep -q "^  input .*u_sram/A_ADDR" $(CHECKS)/macro_diodes_bare.txt && \
+	grep -q "^  load .*/D net" $(CHECKS)/macro_diodes_bare.txt
+
+# The kit's antenna deck made strict (scripts/check_antenna_strict.py) on
+# the final GDS, SRAM layouts included
+check-antenna-strict:
+	python3 scripts/check_antenna_strict.py --gds $(ANTENNA_GDS) --top echo_canceller \
+	  --out $(CHECKS)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# Passes only when the planted gates of tests/cases/antenna_planted.py are
+# judged as drawn: the bare plate and the plate whose diode joins through
+# Metal3 fail, the plate at 211 stands, the plate with a Metal1 diode passes
+check-antenna-strict-planted:
+	@mkdir -p $(CHECKS)/antenna_planted
+	$${PYTHON_EXE:-python3} tests/cases/antenna_planted.py $(CHECKS)/antenna_planted/planted.gds
+	status=0; python3 scripts/check_antenna_strict.py --gds $(CHECKS)/antenna_planted/planted.gds --top planted \
+	  --out $(CHECKS)/antenna_planted --threads 2 > $(CHECKS)/antenna_planted.log || status=$$?; \
+	cat $(CHECKS)/antenna_planted.log; \
+	test $$status -eq 1 && \
+	grep -q "^  fails: gate (10.9,10;.* ratio 301.2$$" $(CHECKS)/antenna_planted.log && \
+	grep -q "^  fails: gate (70.9,10;.* ratio 301.2$$" $(CHECKS)/antenna_planted.log && \
+	grep -q "^  stands: gate (100.9,10;.* ratio 211.2$$" $(CHECKS)/antenna_planted.log && \
+	! grep -q "gate (40.9," $(CHECKS)/antenna_planted.log && \
+	grep -q "^FAIL antenna strict: 2 failing gates, 1 standing, 0 unread" $(CHECKS)/antenna_planted.log
+
+# ------------------------------------------------------------------------------
 # Every own check after a full build
 # ------------------------------------------------------------------------------
 
-checks: check-model check-floorplan check-scan-shift check-clock-tree check-ir-scaled reset-xcheck check-lvs-netlists
+checks: check-model check-floorplan check-scan-shift check-clock-tree check-ir-scaled reset-xcheck check-lvs-netlists \
+        check-macro-diodes check-antenna-strict
 
 # ------------------------------------------------------------------------------
 # Sign-off's mutants check alone, with one job (its verdict depends on the

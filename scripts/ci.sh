@@ -118,6 +118,7 @@ step handoff_sdc_bad  5 make check-handoff-sdc-bad
 step ir_maps_missing  5 make ir-maps-missing
 step floorplan_faults 5 floorplan_faults
 step drc_tiled_planted 5 make check-drc-tiled-planted
+step antenna_planted  5 make check-antenna-strict-planted
 # The mutants check is left out of the test command. Sign-off sets mutant 7
 # aside by a proof limited to 22 s of processor time, and on this machine that
 # proof took from 12.4 s to more than 18 s between runs with nothing changed,
@@ -130,6 +131,7 @@ step flow            90 make flow-ci
 step early           20 verdict build/constraints/early.log "$CONFIG" -j "$THREADS" --early "$PLACED"
 step floorplan        5 floorplan_check
 step spare_faults     5 make check-floorplan-spares
+step macro_diodes_bare 5 make check-macro-diodes-bare
 step scan_shift      10 make check-scan-shift
 
 echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
