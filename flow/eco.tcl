@@ -82,6 +82,126 @@ proc buffer_macro_inputs { master slew cell } {
   return $count
 }
 
+# Diodes of the SRAM pins. The detailed placer treats the pin edges'
+# partial blockages as full, so the rows under them stay empty and a diode
+# legalized from a pin in a crowded channel can land beyond the reach (run
+# 29: 80 pins of two SRAMs at global route). Those blockages serve global
+# placement only, so the ECO removes them, places each missing diode itself
+# at the free run of sites nearest the pin in any row, and leaves to the
+# placer only what finds none within the reach.
+proc remove_pin_edge_blockages { } {
+  set count 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if { [$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == $::env(PIN_EDGE_DENSITY) } {
+      odb::dbBlockage_destroy $blockage
+      incr count
+    }
+  }
+  puts "Pin-edge blockages removed: $count"
+}
+
+proc add_macro_diodes_at_free_sites { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set width [$master getWidth]
+  set reach [ord::microns_to_dbu $::env(MACRO_DIODE_REACH)]
+  lassign [macro_diode_missing] count missing
+  if { [llength $missing] == 0 } {
+    puts "Macro diodes: $count SRAM inputs and driven gates, 0 without a diode"
+    return 0
+  }
+
+  # Rows within the reach of a missing pin, and what occupies them
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach site $missing {
+      set y [lindex $site 5]
+      if { abs(([$box yMin] + [$box yMax]) / 2 - $y) <= $reach } {
+        lappend rows $row
+        break
+      }
+    }
+  }
+  set taken [dict create]
+  foreach row $rows {
+    dict set taken [$row getName] {}
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set rbox [$row getBBox]
+      if { [$box yMin] < [$rbox yMax] && [$box yMax] > [$rbox yMin] && [$box xMax] > [$rbox xMin] \
+             && [$box xMin] < [$rbox xMax] } {
+        dict lappend taken [$row getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  set next 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^MACRO_DIODE_([0-9]+)$} [$inst getName] -> index] && $index >= $next } {
+      set next [expr { $index + 1 }]
+    }
+  }
+  set added 0
+  set left 0
+  foreach site $missing {
+    lassign $site kind inst iterm net x y
+    set best ""
+    foreach row $rows {
+      set rbox [$row getBBox]
+      set row_y [expr { ([$rbox yMin] + [$rbox yMax]) / 2 }]
+      if { abs($row_y - $y) > $reach } {
+        continue
+      }
+      set step [[$row getSite] getWidth]
+      set origin [$rbox xMin]
+      set spans [lsort -integer -index 0 [dict get $taken [$row getName]]]
+      set start $origin
+      foreach span [concat $spans [list [list [$rbox xMax] [$rbox xMax]]]] {
+        lassign $span lo hi
+        # Free gap from start to lo: the site-aligned place nearest x
+        set want [expr { $x - $width / 2 }]
+        set first [expr { $origin + (($start - $origin + $step - 1) / $step) * $step }]
+        set last [expr { $origin + (($lo - $width - $origin) / $step) * $step }]
+        if { $last >= $first } {
+          set px [expr { $origin + round(double($want - $origin) / $step) * $step }]
+          set px [expr { min(max($px, $first), $last) }]
+          set distance [expr { abs($px + $width / 2 - $x) + abs($row_y - $y) }]
+          if { $best eq "" || $distance < [lindex $best 0] } {
+            set best [list $distance $row $px]
+          }
+        }
+        set start [expr { max($start, $hi) }]
+      }
+    }
+    set diode [odb::dbInst_create $block $master MACRO_DIODE_$next]
+    incr next
+    [$diode findITerm A] connect $net
+    if { $best ne "" && [lindex $best 0] <= $reach } {
+      lassign $best distance row px
+      set rbox [$row getBBox]
+      $diode setOrient [$row getOrient]
+      $diode setLocation $px [$rbox yMin]
+      $diode setPlacementStatus PLACED
+      dict lappend taken [$row getName] [list $px [expr { $px + $width }]]
+      incr added
+    } else {
+      lassign [macro_diode_place $kind $inst $x $y] dx dy
+      $diode setLocation $dx $dy
+      $diode setOrient R0
+      $diode setPlacementStatus PLACED
+      incr left
+    }
+  }
+  puts "Macro diodes: $count SRAM inputs and driven gates, [llength $missing] without a diode, $added added at free sites, $left left to the placer"
+  return [expr { $added + $left }]
+}
+
 # Slew and capacitance misses on routed wires are fixed by a larger driver
 # of the same function, which keeps the extracted wire. A buffer added here
 # would be sized without its wire (EST-0027) and can end over the limit
@@ -496,7 +616,8 @@ proc eco_round { round } {
   size_electrical_drivers $::env(ECO_SIZING_ROUNDS)
   # A buffer added at an SRAM pin or in front of a gate that an SRAM
   # drives leaves that pin on a new net, which gets its own diode
-  add_macro_diodes
+  remove_pin_edge_blockages
+  add_macro_diodes_at_free_sites
   global_connect
   detailed_placement
 
