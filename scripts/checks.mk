@@ -278,7 +278,8 @@ check-macro-diodes: vars
 	  openroad -exit -no_init -no_splash scripts/check_macro_diodes.tcl
 
 # Passes only when the placed database, which has no diodes yet, is seen to
-# fail on the pins of every SRAM
+# fail, listing SRAM address inputs and gates on SRAM read data among the
+# pins without a diode
 check-macro-diodes-bare: vars
 	@mkdir -p $(CHECKS)
 	status=0; source <(grep -E "^export [A-Za-z_][A-Za-z0-9_]*=" $(VARS)) && \
@@ -287,7 +288,7 @@ check-macro-diodes-bare: vars
 	cat $(CHECKS)/macro_diodes_bare.log; \
 	test $$status -eq 1 && grep -q "^FAIL macro diodes: [0-9]* pins of 10 SRAMs" $(CHECKS)/macro_diodes_bare.log && \
 	grep -q "^  input .*u_sram/A_ADDR" $(CHECKS)/macro_diodes_bare.txt && \
-	grep -q "^  load .*/D net" $(CHECKS)/macro_diodes_bare.txt
+	grep -q "^  load .* net .*_dout" $(CHECKS)/macro_diodes_bare.txt
 
 # The kit's antenna deck made strict (scripts/check_antenna_strict.py) on
 # the final GDS, SRAM layouts included
