@@ -316,13 +316,14 @@ SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 
 # The own checks run whatever sign-off finds, and the maps of drop and
 # current density then join the hand-off views, with the BIST march's power,
-# drop and density beside the workload's. The target fails if any
-# of them does.
+# drop and density beside the workload's. The own checks run four at a
+# time, since the strict antenna deck alone takes over half an hour. The
+# target fails if any of them does.
 signoff:
 	$(MAKE) gds handoff image
 	$(MAKE) views-built integration-tables
 	status=0; signoff run signoff/echo_canceller.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=$$?; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j 4 checks || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) bist-ir BIST_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
