@@ -677,7 +677,7 @@ scan chain. The spare gates, their tie cells and tie nets carry dont_touch,
 so that no later stage removes or resizes them. The spare flops carry none,
 because the tree builder stops on a dont_touch sink.
 
-Run 28 placed 1,242 spare cells (18,224 um2) in 54 groups: three in lanes 1
+Run 30 placed 1,242 spare cells (18,224 um2) in 54 groups: three in lanes 1
 to 3, four in lane 0, 16 in the residual band, 21 in the spine and one beside
 each port side and the TAP, with the farthest register 268.1 um from a group.
 

@@ -7,7 +7,7 @@ Implementation Runs
 =====================
 
 Every run that decided something is listed in the next table, failed ones
-too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21 and 23 to 28 give sign-off's figures (slow corner, func mode,
+too. Runs 07, 09, 10, 12, 13, 16 to 18, 20, 21, 23 to 28 and 30 give sign-off's figures (slow corner, func mode,
 with sign-off's extraction), and run 11 sign-off's setup figures with the
 flow's hold; the others give the flow's own. Timing is at the slow corner
 (slow_1p08V_125C) with 5% OCV and 0.22 ns setup uncertainty, in the func mode unless a mode is named, and uses ideal
@@ -15,7 +15,8 @@ clocks before the clock tree. Hold is the worst of both corners. Area is the
 standard-cell area without fill. In the commit column, the RTL is that of
 25c3d46 throughout runs 02 to 10, and that of 04287a5 (the sequencer fix)
 from run 11 on; the commit named is that of the flow stages from run 07 on,
-and of the RTL before; run 27's sign-off ran at 0b7193d on run 26's stages.
+and of the RTL before; run 27's sign-off ran at 0b7193d on run 26's stages,
+and run 29's stages up to the clock tree ran at 3e0434d and its routing at fdd5d1f.
 Each run has a record of its own.
 
 === ========================= ======== ======== ========= ======== ========== ============= =======
@@ -48,4 +49,6 @@ Run Stage reached             WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 26  from empty, FAIL mutants  +0.110   0        +0.051    0        0          1,425,122     ae2a007
 27  run 26's build, FAIL mut. +0.110   0        +0.051    0        0          1,425,122     ae2a007
 28  from empty, signoff PASS  +0.108   0        +0.050    0        0          1,427,354     adc925a
+29  signoff run (cut off)     +0.142   0        +0.053    0        0 router   not measured  8409ed3
+30  from empty, signoff PASS  +0.142   0        +0.051    0        0          1,440,853     050cb27
 === ========================= ======== ======== ========= ======== ========== ============= =======

@@ -9,15 +9,20 @@ and basis terms. The block has full scan, clock gating, memory BIST and an IEEE 
 size is about 78,000 logic cells at four lanes (the first plan of 32,000 was corrected after trial
 synthesis), against a ceiling of 156,000.
 
-![routed layout, run 28](runs/28_routed.png)
+![routed layout, runs 29 and 30](runs/29_routed.png)
 
-**`echo_canceller` is signed off at commit adc925a.** Run 28 laid out the RTL of commit d3ae4b4 from an
-empty build folder (synthesis through the spare cells at d3ae4b4, the spare cells and every later stage
-at b99870f), and `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` on a clean checkout of adc925a, on
-that build folder, gave `SIGNOFF PASS` (30 checks passed) with every own check passing, the BIST case
-included (`runs/28_signoff.rst`). Its figures were recorded at 8ed2c6f, where `signoff run --release -j 6`
-on the same build folder gave `SIGNOFF PASS` with 32 checks passed. Figures below come from run 28 unless
+**`echo_canceller` is signed off at commit 050cb27.** Run 30 laid out that commit from an empty build
+folder with `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` on a clean checkout. Sign-off gave
+`SIGNOFF PASS` (30 checks passed), and every own check passed, the strict antenna check of the GDS and the
+BIST case included (`runs/30_signoff.rst`). Its GDS and SPEF equal those of run 29, whose views are in
+`views/`, and its figures are recorded in `runs/signoff.csv`. Figures below come from run 30 unless
 another run is named.
+
+The layout has an antenna diode within 50 um of every SRAM input that no tie cell holds and of every gate
+that an SRAM output drives. Sign-off's antenna check reads an SRAM by its LEF alone, so the project's own
+check runs the kit's antenna deck on the final GDS with the SRAMs' own layout, counting a diffusion only
+from the metal that joins it. On run 28's GDS that check marked two nets on the coefficient bank's SRAM
+(222 on Metal3, 226 on Metal4, against 200). On run 30's GDS it marks none.
 
 Commit d3ae4b4 mends two faults of the north and west ports. A transfer accepted on the edge that drops
 `ref_ready` for a BIST run now keeps every status effect that one accepted an edge earlier has, and
@@ -27,31 +32,33 @@ rising edge of `clk`, one later than in release 1.1 (`doc/interface.rst`, sectio
 24 and 25, views of 62c6df3) holds the RTL before the mend.
 
 The outline is fixed at a die of 2,469.6 x 1,651.9 um and a core of 2,464.8 x 1,644.3 um (53.9%
-utilization at global placement, 55.9% with placement's buffers and the spare cells, 59.0% routed).
+utilization at global placement, 55.9% with placement's buffers and the spare cells, 59.3% routed).
 
-| Target | Limit | Measured, run 28 | Status |
+| Target | Limit | Measured, run 30 | Status |
 |---|---|---|---|
 | Throughput | 256 cycles per sample per channel | 256 | met (signoff bench) |
 | Receive-to-output latency | at most 4 cycles | 4 in every run | met (signoff bench) |
 | Bench on RTL, gate-level runs | all pass | 16 of 16, 24 of 24 | met |
 | Line and branch coverage | 90% | 99.9% and 99.5% | met (signoff coverage) |
 | Mutants caught | 85% over all modules, 70% in control | 90.0% (27 of 30), 90.0% (18 of 20) | met (signoff mutants) |
-| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.108 ns (run 25: +0.110) | met (signoff slack, 78 of 78) |
-| Hold, every mode and corner | slack >= 0 | +0.050 ns, fast corner (run 25: +0.051) | met |
+| Setup, 7.233 ns, every mode, slow corner | slack >= 0 | +0.142 ns (run 25: +0.110) | met (signoff slack, 78 of 78) |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns, fast corner (run 25: +0.051) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 | met (signoff electrical) |
-| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.305 ns, 149.3 ps | met (signoff clocks, 32 of 32) |
-| Insertion delay | at most 3.0 ns | 2.823 ns | met (own clock check) |
-| SRAM clock lead | 0.92 to 3.37 ns | 1.361 to 1.716 ns | met (own clock check) |
-| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.724 to 2.823 ns, all 92 inside (run 25: 2.703 to 2.827) | met (own clock check) |
-| Logic cells | at most 156,000 | 78,009 (cell area 1,427,354 um2, run 25: 1,425,122) | met (signoff size) |
+| Port registers near the mean, clock-pin slew | 0.5 ns, 150 ps | 0.308 ns, 149.4 ps | met (signoff clocks, 32 of 32) |
+| Insertion delay | at most 3.0 ns | 2.824 ns | met (own clock check) |
+| SRAM clock lead | 0.92 to 3.37 ns | 1.350 to 1.739 ns | met (own clock check) |
+| Port registers' arrival | 2.70 to 2.85 ns, every mode | 2.721 to 2.824 ns, all 92 inside (run 25: 2.703 to 2.827) | met (own clock check) |
+| Logic cells | at most 156,000 | 78,009 (cell area 1,440,853 um2 with the diodes, run 25: 1,425,122) | met (signoff size) |
 | Spare cells | a group in every region, every register within 300 um | 1,242 cells in 54 groups, 268.1 um | met (own floorplan check) |
 | Global-route overflow, router violations | none | 0 and 0 | met |
 | DRC (main rules) | clean | 3 of 3 items, no marker | met (signoff drc) |
 | LVS, antennas, equivalence, structure, crossings | clean | lvs 10 of 10, antenna, equiv, structure, crossings 12 of 12 | met |
-| Extra DRC rules (own run) | clean | every deck ended without a marker: LU.c1 in tiles of 300 um (689 s), M2 flat, the rest deep | met (`runs/28_signoff.rst`) |
-| Static IR drop | 1.6% | 0.581% | met (signoff ir) |
-| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 8.72 mV, VSS 6.53 mV; 0.96 of it (Metal1 rails) | met (own check) |
-| BIST power and drop | both limits at the higher case | 75.7 mW against 179.4 mW for the workload; at 1.25 times VDD 6.00 mV, Metal1 0.64 | met; the workload binds the grid |
+| Antennas across the SRAM edges, in the GDS | ratio at most 200 (220 may stand) | no marker on the final GDS (1,955 s) | met (own strict antenna check); sign-off's check cannot see them |
+| A diode beside every SRAM input and every gate that an SRAM drives | within 50 um | 3,720 pins, none without (2,258 diodes) | met (own macro diode check) |
+| Extra DRC rules (own run) | clean | every deck ended without a marker: LU.c1 in tiles of 300 um (605 s), M2 flat, the rest deep | met (`runs/30_signoff.rst`, section 6) |
+| Static IR drop | 1.6% | 0.570% | met (signoff ir) |
+| Drop and current density at 1.25 times peak | 24 mV, 70% of the LEF limit | VDD 8.54 mV, VSS 6.52 mV; 0.95 of it (Metal1 rails) | met (own check) |
+| BIST power and drop | both limits at the higher case | 75.7 mW against 179.4 mW for the workload; at 1.25 times VDD 5.98 mV, Metal1 0.63 | met; the workload binds the grid |
 | Hand-off views | equal to the committed `views/` | 12 of 12 | met (signoff rebuilt) |
 | Power, peak workload window | | 179.4 mW (run 25: 178.9 mW) at the typical corner | measured |
 
@@ -64,6 +71,14 @@ bar (`tb/README.rst`, section 8).
 
 ## Changes from release 1.1
 
+- Antenna diodes across the SRAM edges: an `sg13g2_antennanp` within 50 um of every SRAM input not held by
+  a tie cell within that reach, and of every gate that an SRAM output drives, added before global routing
+  and after each repair (`flow/macro_diodes.tcl`). The ECO removes the SRAMs' pin-edge blockages, which
+  serve global placement only, and places a missing diode at the nearest free sites. Run 30 holds 2,258
+  such diodes. `make check-macro-diodes` checks the final database, and `make check-antenna-strict` runs
+  the kit's antenna deck on the final GDS with a diode counted only from the metal that joins it. Both
+  are in `make checks`, and their failures on bad input are in the test command (`runs/30_signoff.rst`,
+  section 1).
 - North port (d3ae4b4): a READ or READ_STATUS discarded on the edge that drops `ref_ready` for BIST sets
   `readback_overflow` and clears nothing, and an underrun, a rule-R2 sample or a reference overflow on
   that edge sets its status bit. `ref_ready` is reset by the synchronized core reset and rises on the
@@ -76,8 +91,8 @@ bar (`tb/README.rst`, section 8).
   span and outcome, the last answer before BIST).
 - Spare cells: a tile whose registers are beyond the reach of every group gets a group at their centre
   (54 groups against 52).
-- Cost against release 1.1: 2,232 um2 of cell area (0.16%), 0.5 mW of the workload's power; setup and
-  hold within 2 ps.
+- Cost against release 1.1 (run 30 against run 25): 15,731 um2 of cell area (1.1%), of which the diodes
+  take about 12,290 um2, and 0.5 mW of the workload's power. Setup gained 32 ps, and hold is unchanged.
 
 ## Changes from release 1.0
 
@@ -100,22 +115,30 @@ bar (`tb/README.rst`, section 8).
 
 ## Open items
 
-- Extra DRC rules: on run 28's GDS every deck of the kit's extra rules ended without a marker. LU.c1 ends
-  only in KLayout's tiled mode (tiles of 300 um, borders of 20 um against the rule's 6 um), which
+- Antennas across the SRAM edges: sign-off's antenna check runs the router's check, which reads an SRAM
+  by the antenna values of its LEF and counts any diffusion on a net as protection. The row
+  `antenna_strict` in `signoff/pending` gives the reason, and `make check-antenna-strict` stands in
+  (no marker on run 30's GDS).
+- The LEF abstract carries no antenna values on its pins, so the chip's router cannot see the gates
+  behind the block's inputs. The integration notes ask the chip for a diode beside each input pin
+  (`doc/integration.rst`, section 13).
+- Extra DRC rules: on run 30's GDS every deck of the kit's extra rules ended without a marker. LU.c1
+  ends only in KLayout's tiled mode (tiles of 300 um, borders of 20 um against the rule's 6 um), which
   `make check-drc-tiled-planted` shows to flag the same ties as flat mode. Sign-off leaves the extra
   rules out.
 - Mutant 7 stays set aside only when sign-off's proof ends within its limit of 22 s of processor time,
   which it did not in runs 23, 26 and 27. Its verdict no longer decides the check: with the bench catching
   mutant 12, a cut-off proof leaves 26 of 30, at the bar. Survivors 9, 17, 18, 95 and 102 have no
   stimulus within the specification that shows them (`tb/README.rst`, section 8).
-- Clock-pin slew: 149.3 ps against the limit of 150 ps in run 28 (119.1 ps in run 25).
-- Drop and density at 1.25 times peak: the Metal1 rails reach 0.96 of 70% of the LEF limit in run 28.
+- Clock-pin slew: 149.4 ps against the limit of 150 ps in run 30 (119.1 ps in run 25).
+- Drop and density at 1.25 times peak: the Metal1 rails reach 0.95 of 70% of the LEF limit in run 30.
 - SRAM power in BIST is an estimate: sign-off counts 1.90 mW a bank where the Liberty energies of the
   counted accesses give 4.11 mW (`runs/22_bist_power.rst`).
 - KLayout's plain SPICE reader rejects the kit's SRAM CDL, which the hand-off SPICE netlist includes;
   sign-off's lvs check reads it.
-- The flow's own final report counts ten nets over the fanout limit of 8, counting antenna diodes as
-  loads; sign-off's electrical check, which does not, passes 37 of 37.
+- The flow's final timing report lists 29 drivers over the fanout limit of 8, counting antenna diodes as
+  loads (four SRAM clock buffers, and buffers and registers that drive SRAM inputs). The final stage's own fanout
+  check, which leaves the diodes out, finds none, and sign-off's electrical check passes 37 of 37.
 
 ## Hand-off views
 
@@ -132,8 +155,8 @@ The test command is `make ci`. It runs the sign-off command on the lock, the des
 coverage; the flow from synthesis through global placement with its strict checks; `signoff run --early`
 on the placed database; and the project's own checks (reference model, floorplan and scan targets, scan
 shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run` installs what CI needs
-and calls it; at adc925a, on a clean checkout with an empty `HOME` and beside run 28's sign-off, it passed
-18 of 18 steps in 1,052 s (`runs/28_signoff.rst`). The test command leaves out sign-off's mutants check,
+and calls it; at 050cb27, on a clean checkout with an empty `HOME` and beside run 30's flow, it passed
+20 of 20 steps in about 14 minutes (`runs/30_signoff.rst`, section 5). The test command leaves out sign-off's mutants check,
 which took 408 s alone with three jobs at b5e930d; `make check-mutants` runs it alone with one job,
 and `make signoff` runs it with every other check.
 
