@@ -191,7 +191,22 @@ BIST case              75.7 mW; at 1.25 times VDD 5.98 mV, VSS 5.01 mV, Metal1
 ``.ci/run`` on a clean checkout of 050cb27, with an empty ``HOME`` and an
 empty build folder, passed 20 of 20 steps from about 15:49 to 16:04 UTC, beside
 the clock tree stages of run 30. The steps took 873 s, of which the flow
-through global placement took 463 s.
+through global placement took 463 s. At 0293ec5, which holds this record,
+``.ci/run`` on a clean checkout with an empty ``HOME`` passed 20 of 20
+steps in 966 s, from 20:15 UTC, beside the release check.
+
+``signoff run signoff/echo_canceller.toml --release -j 8`` at 0293ec5,
+which holds run 30's recorded figures, read run 30's build folder from 20:16
+to 20:42 UTC. Its first start failed the rebuilt check and was stopped, as the
+integration notes had been edited after ``make integration-tables`` had
+written their copy in the build folder. That copy was written again, equal
+to the notes, and the check was started again.
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 4 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS echo_canceller: 32 passed; not applicable: frozen, levels
 
 6 Extra DRC rules
 =================
@@ -221,6 +236,6 @@ Every deck of the extra rules ended without a marker.
 7 Not run
 =========
 
-The release check (``signoff run --release``) was not run on run 30, and M2
-of the extra rules was not run in deep mode, where run 28 showed markers
-of the checker that flat mode does not.
+M2 of the extra rules was not run in deep mode, where run 28 showed
+markers of the checker that flat mode does not. The extra rules are not run
+by the test command or by ``make signoff``.

@@ -15,8 +15,9 @@ synthesis), against a ceiling of 156,000.
 folder with `make signoff THREADS=8 SIGNOFF_THREADS=8 RECORD=1` on a clean checkout. Sign-off gave
 `SIGNOFF PASS` (30 checks passed), and every own check passed, the strict antenna check of the GDS and the
 BIST case included (`runs/30_signoff.rst`). Its GDS and SPEF equal those of run 29, whose views are in
-`views/`, and its figures are recorded in `runs/signoff.csv`. Figures below come from run 30 unless
-another run is named.
+`views/`, and its figures are recorded in `runs/signoff.csv` (b245b1c). At 0293ec5, on the same build
+folder, `signoff run --release -j 8` gave `SIGNOFF PASS` with 32 checks passed. Figures below come from
+run 30 unless another run is named.
 
 The layout has an antenna diode within 50 um of every SRAM input that no tie cell holds and of every gate
 that an SRAM output drives. Sign-off's antenna check reads an SRAM by its LEF alone, so the project's own
@@ -155,8 +156,8 @@ The test command is `make ci`. It runs the sign-off command on the lock, the des
 coverage; the flow from synthesis through global placement with its strict checks; `signoff run --early`
 on the placed database; and the project's own checks (reference model, floorplan and scan targets, scan
 shift, reset X-check, and the failure demonstrations of the own checks). `.ci/run` installs what CI needs
-and calls it; at 050cb27, on a clean checkout with an empty `HOME` and beside run 30's flow, it passed
-20 of 20 steps in about 14 minutes (`runs/30_signoff.rst`, section 5). The test command leaves out sign-off's mutants check,
+and calls it; at 0293ec5, on a clean checkout with an empty `HOME` and beside the release check, it
+passed 20 of 20 steps in 966 s (`runs/30_signoff.rst`, section 5). The test command leaves out sign-off's mutants check,
 which took 408 s alone with three jobs at b5e930d; `make check-mutants` runs it alone with one job,
 and `make signoff` runs it with every other check.
 
